@@ -1,0 +1,418 @@
+Tiangong-CABAC specification
+============================
+
+``cabac_dec`` is the HEVC CABAC entropy decoder of one 8K decoder core.
+Slice data arrives on the north edge as 128-bit words, an arithmetic engine decodes it into bins, the bins wait in an SRAM FIFO, and a debinarizer rebuilds syntax and coefficient levels that leave on the same edge.
+The block is one flat hard macro on ASAP7, clocked at 800 MHz (``core_clk``) with a 400 MHz register clock (``cfg_clk``).
+The ports, registers and output words are given in the interface page; this page gives the inside.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Configuration
+     - ``cabac_cfg``
+     - cfg
+     - AXI4-Lite slave, registers, registered copy of the performance counters
+   * - Core control
+     - ``cabac_core_ctrl``
+     - core
+     - start, busy and done, core reset, abort word request
+   * - Performance counters
+     - ``cabac_perf``
+     - core
+     - cycles, bins, replays, stalls, longest FIFO read and replay
+   * - Bitstream aligner
+     - ``cabac_aligner``
+     - core
+     - input skid buffer, word history back to the oldest open checkpoint, 32-bit window at any bit position
+   * - Arithmetic engine
+     - ``cabac_engine``
+     - core
+     - range and offset loop, 186-entry context table, initialization, syntax sequencer, six checkpoints, line buffer
+   * - Bin FIFO
+     - ``cabac_bin_fifo``
+     - core
+     - packer, four banks of two ``fakeram_256x64``, 3-cycle read, flush on replay
+   * - Debinarizer
+     - ``cabac_debin``
+     - core
+     - rebuilds syntax values and intra modes, checks speculation, ``LANES`` coefficient lanes
+   * - Syntax packer
+     - ``cabac_syn_out``
+     - core
+     - 64-bit output register and skid buffer, abort word
+   * - Coefficient packer
+     - ``cabac_coef_out``
+     - core
+     - 256-bit output register and skid buffer
+   * - Wrappers
+     - ``cabac_sram_256x64``, ``cabac_sram_128x64``, ``cabac_clock_gate``, ``cabac_sync``
+     -
+     - SRAM macros, the kit's ICG, two-flop synchronizer
+
+Bin records
+-----------
+
+The engine describes everything it decodes as 16-bit records: bit 15 is the bin, bits 14 to 7 the code and bits 6 to 0 the tag.
+The engine hands the FIFO up to four records a cycle, and eight records make one 128-bit FIFO word, record 0 in bits 15 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Record
+     - Tag
+   * - 0 to 185
+     - regular bin, code is the context index
+     - [6] last bin of the syntax element, [3:0] coefficient position in the 4x4 group (raster) for ``sig_coeff_flag``, ``coeff_abs_level_greater1_flag`` and ``coeff_abs_level_greater2_flag``, else 0
+   * - 0xC0 + e
+     - bypass bin of element e (table below)
+     - [6] last bin of the element, [3:0] coefficient position for ``coeff_sign_flag`` and ``coeff_abs_level_remaining``, partition index for ``mpm_idx`` and ``rem_intra_luma_pred_mode``, else 0
+   * - 0xE0
+     - terminate bin (``end_of_slice_segment_flag``)
+     - 0
+   * - 0xE1
+     - terminate bin (``pcm_flag``)
+     - 0
+   * - 0xE8
+     - speculation marker
+     - [6:4] checkpoint slot, [3:2] kind, [1:0] predicted ``scanIdx``
+   * - 0xF0
+     - CTU start
+     - bin and tag 0
+   * - 0xF1
+     - CU start
+     - bin and tag hold {x/8 [2:0], y/8 [2:0], log2 size minus 3 [1:0]} within the CTB, x in bits 7 to 5 of the byte formed by bin and tag
+   * - 0xF2
+     - TU start
+     - {x/4 [3:0], y/4 [3:0]} of the luma TU within the CTB
+   * - 0xF6
+     - TU flags
+     - {cbf_luma, chroma Cb residual follows, chroma Cr residual follows, 5'b0}
+   * - 0xF3
+     - residual start
+     - {cIdx [1:0], log2 size minus 2 [1:0], ``scanIdx`` used [1:0], 2'b0}
+   * - 0xF4
+     - group start
+     - {group column [2:0], group row [2:0], 2'b0}, for every group from the last one to group 0
+   * - 0xF5
+     - significant without a flag
+     - {position [3:0], 4'b0}: the last significant coefficient, or one inferred significant
+   * - 0xFE
+     - end of substream
+     - 0
+   * - 0xFF
+     - padding
+     - 0
+
+The byte formed by the bin and the tag (bin in bit 7) carries the fields of the information records 0xF1 to 0xF5, first field in the high bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - e
+     - Bypass element
+   * - 0 to 4
+     - ``sao_type_idx`` (bypass bin), ``sao_offset_abs``, ``sao_offset_sign``, ``sao_band_position``, ``sao_eo_class``
+   * - 5
+     - ``part_mode`` (AMP bin)
+   * - 6, 7
+     - ``mpm_idx``, ``rem_intra_luma_pred_mode``
+   * - 8
+     - ``intra_chroma_pred_mode`` (bypass bins)
+   * - 9, 10
+     - ``merge_idx`` (bypass bins), ``ref_idx_l0`` and ``ref_idx_l1`` (bypass bins)
+   * - 11, 12
+     - ``abs_mvd_minus2``, ``mvd_sign_flag``
+   * - 13, 14
+     - ``cu_qp_delta_abs`` (bypass bins), ``cu_qp_delta_sign_flag``
+   * - 15, 16
+     - ``last_sig_coeff_x_suffix``, ``last_sig_coeff_y_suffix``
+   * - 17, 18
+     - ``coeff_sign_flag``, ``coeff_abs_level_remaining``
+
+Records leave the engine in decoding order.
+Information records come before the bins they describe: CTU start before the CTU's SAO syntax, CU start before ``cu_transquant_bypass_flag``, TU start and TU flags before ``cu_qp_delta_abs``, residual start before ``transform_skip_flag``, group start before the group's ``coded_sub_block_flag``.
+A speculated residual starts with its marker, then the residual start record.
+
+Context table
+-------------
+
+The table holds 186 entries of 7 bits (``pStateIdx`` and ``valMPS``).
+Entries follow the order of the standard's syntax elements. The contexts that the range extensions add to a version 1 element stand beside that element's own, and the elements that only the range and screen-content extensions have come last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First index
+     - Count
+     - Syntax element
+   * - 0
+     - 1
+     - ``sao_merge_left_flag`` and ``sao_merge_up_flag``
+   * - 1
+     - 1
+     - ``sao_type_idx_luma`` and ``sao_type_idx_chroma``
+   * - 2
+     - 3
+     - ``split_cu_flag``
+   * - 5
+     - 1
+     - ``cu_transquant_bypass_flag``
+   * - 6
+     - 3
+     - ``cu_skip_flag``
+   * - 9
+     - 1
+     - ``pred_mode_flag``
+   * - 10
+     - 4
+     - ``part_mode``
+   * - 14
+     - 1
+     - ``prev_intra_luma_pred_flag``
+   * - 15
+     - 1
+     - ``intra_chroma_pred_mode``
+   * - 16
+     - 1
+     - ``rqt_root_cbf``
+   * - 17
+     - 1
+     - ``merge_flag``
+   * - 18
+     - 1
+     - ``merge_idx``
+   * - 19
+     - 5
+     - ``inter_pred_idc``
+   * - 24
+     - 2
+     - ``ref_idx_l0`` and ``ref_idx_l1``
+   * - 26
+     - 1
+     - ``mvp_l0_flag`` and ``mvp_l1_flag``
+   * - 27
+     - 3
+     - ``split_transform_flag``
+   * - 30
+     - 2
+     - ``cbf_luma``
+   * - 32
+     - 5
+     - ``cbf_cb`` and ``cbf_cr``
+   * - 37
+     - 1
+     - ``abs_mvd_greater0_flag``
+   * - 38
+     - 1
+     - ``abs_mvd_greater1_flag``
+   * - 39
+     - 2
+     - ``cu_qp_delta_abs``
+   * - 41
+     - 2
+     - ``transform_skip_flag`` (luma, chroma)
+   * - 43
+     - 18
+     - ``last_sig_coeff_x_prefix``
+   * - 61
+     - 18
+     - ``last_sig_coeff_y_prefix``
+   * - 79
+     - 4
+     - ``coded_sub_block_flag``
+   * - 83
+     - 44
+     - ``sig_coeff_flag`` (42, then the two transform-skip contexts of the range extensions)
+   * - 127
+     - 24
+     - ``coeff_abs_level_greater1_flag``
+   * - 151
+     - 6
+     - ``coeff_abs_level_greater2_flag``
+   * - 157
+     - 2
+     - ``explicit_rdpcm_flag``
+   * - 159
+     - 2
+     - ``explicit_rdpcm_dir_flag``
+   * - 161
+     - 8
+     - ``log2_res_scale_abs_plus1``
+   * - 169
+     - 2
+     - ``res_scale_sign_flag``
+   * - 171
+     - 1
+     - ``cu_chroma_qp_offset_flag``
+   * - 172
+     - 1
+     - ``cu_chroma_qp_offset_idx``
+   * - 173
+     - 1
+     - ``palette_mode_flag``
+   * - 174
+     - 1
+     - ``tu_residual_act_flag``
+   * - 175
+     - 8
+     - ``palette_run_prefix``
+   * - 183
+     - 1
+     - ``copy_above_palette_indices_flag``
+   * - 184
+     - 1
+     - ``copy_above_indices_for_final_run_flag``
+   * - 185
+     - 1
+     - ``palette_transpose_flag``
+
+Within an element, the context index is the first index plus the standard's ``ctxInc``; for the elements whose contexts the standard splits by ``cIdx`` (``cbf_cb`` and ``cbf_cr``, ``last_sig_coeff_*_prefix``, ``sig_coeff_flag``, ``coeff_abs_level_greater*``), the standard's own offsets apply, so the luma contexts come first.
+A context index is the same number in the engine, the records, the reference model and the initialization table.
+
+Initialization computes each entry from its ``initValue`` and ``SliceQpY`` by the standard's equations (HEVC, subclause 9.3.2.2), with the init type of subclause 9.3.2.2 from ``slice_type`` and ``cabac_init_flag``.
+Of the 186 entries, 154 serve the version 1 syntax that the block parses. The other 32 (index 36, indices 125 and 126, and 157 to 185) belong to range-extension and screen-content syntax that the block does not parse; whether the block should parse them or drop them is an open question, listed at the end of this page.
+
+Parsed syntax
+-------------
+
+The engine parses HEVC Main and Main 10 slice data for 4:2:0 as the standard's subclauses 7.3.8 and 9.3 give it, with these limits, which the host must respect:
+``pcm_enabled_flag`` is 0, tiles and wavefronts are off (``end_of_subset_one_bit`` never occurs), and ``ChromaArrayType`` is 1.
+The substream ends at ``end_of_slice_segment_flag`` equal to 1.
+Neighbour availability (split and skip contexts) counts a CTU as available when it lies in the picture and its address is at least ``SLICE_ADDR``.
+
+Speculation and checkpoints
+---------------------------
+
+The scan order (``scanIdx``) of an intra luma TU of 4x4 or 8x8 and of an intra 4x4 chroma TU depends on the intra prediction mode, which only the debinarizer rebuilds, because it needs the neighbours' modes.
+At the start of such a residual the engine predicts the scan, writes a marker record with the prediction and opens a checkpoint.
+The prediction is the true scan of the last resolved checkpoint of the same kind, or 0 (diagonal) after a start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Residual
+   * - 0
+     - intra luma, 4x4
+   * - 1
+     - intra luma, 8x8
+   * - 2
+     - intra chroma, 4x4
+
+A checkpoint holds range, offset, the aligner position, the sequencer state needed to restart the residual, and the kind's saved set of at most 30 contexts (210 bits).
+Up to six checkpoints can be open.
+While checkpoints are open, the engine decodes a regular bin only if its context lies in the saved set of every open checkpoint, and otherwise stalls until they resolve.
+It also stalls when a seventh checkpoint would be needed, and when the aligner would have to drop a word that an open checkpoint points into.
+
+The debinarizer meets each marker after it has rebuilt the mode.
+On a match it pulses ``spec_release`` for the oldest open checkpoint.
+On a mismatch it pulses ``spec_replay`` with the true scan: the FIFO and the reads in flight are emptied, the debinarizer drops the rest of its word, all younger checkpoints are dropped, and the engine restores the oldest one and decodes the residual again with the true scan, this time without a marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Replay, what is registered
+   * - 0
+     - mismatch in the debinarizer's compare register (``spec_replay`` high after this edge)
+   * - 1
+     - replay request at the engine, FIFO and aligner
+   * - 2
+     - checkpoint loaded into range, offset, the saved contexts and the sequencer, aligner window reloaded
+   * - 3
+     - first re-decoded bin
+   * - 4
+     - latest allowed first re-decoded bin
+
+Bin FIFO
+--------
+
+The FIFO holds 1,024 words of 128 bits (8,192 records) in four banks, bank = word address mod 4.
+Each bank is two ``fakeram_256x64`` macros that share address, chip enable and write enable, one for bits 63 to 0 and one for bits 127 to 64, so a bank reads a whole word in one cycle.
+A read and a write that meet on one bank are decided for the read, and the packer holds its word one cycle more in its second word buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - FIFO read, what is registered
+   * - 0
+     - the debinarizer's read request (``fifo_rd_req`` high after this edge)
+   * - 1
+     - address and chip enable, sampled by the bank's two macros
+   * - 2
+     - the word, after the 4:1 bank mux, in the read register (``fifo_rd_valid`` high after this edge)
+   * - 3
+     - the word in the debinarizer's input register
+
+The packer writes a partial word, with padding records in the empty slots, in every cycle in which the engine hands it no record, and right after a marker or an end record, so the debinarizer never waits on records held in the packer.
+When the FIFO is empty, the packer's word can go straight to the read register, around the banks.
+
+Internal interfaces
+-------------------
+
+All of these run on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``start``, ``start_dep``
+     - core control, all
+     - one-cycle start of a substream, and whether it keeps the context table
+   * - ``params``
+     - configuration, all
+     - register values, stable while ``BUSY`` is high
+   * - ``bit_window``, ``bit_window_valid``
+     - aligner, engine
+     - the next 32 bits of the substream, first bit in bit 31, valid when 32 bits are present or the substream's words are all in
+   * - ``bit_consume``
+     - engine, aligner
+     - bits consumed in this cycle (0 to 32); the window moves at the edge
+   * - ``pos_save``, ``pos_current``
+     - engine, aligner
+     - the aligner's bit position, for a checkpoint
+   * - ``pos_restore``, ``pos_restore_value``
+     - engine, aligner
+     - reload the window at a saved position
+   * - ``pos_hold_valid``, ``pos_hold``
+     - engine, aligner
+     - position of the oldest open checkpoint; the aligner keeps every word from there on
+   * - ``rec_count``, ``rec_data``, ``rec_ready``
+     - engine, FIFO
+     - 0 to 4 records this cycle, record i in bits 16i+15 to 16i; the engine hands records only while ``rec_ready`` is high
+   * - ``engine_idle``
+     - engine, FIFO
+     - the engine has nothing to decode
+   * - ``fifo_rd_req``, ``fifo_rd_available``
+     - debinarizer, FIFO
+     - read request, and a word is there to be requested
+   * - ``fifo_rd_valid``, ``fifo_rd_data``
+     - FIFO, debinarizer
+     - the word in the read register
+   * - ``spec_release``
+     - debinarizer, engine
+     - the oldest open checkpoint predicted right
+   * - ``spec_replay``, ``spec_true_scan``
+     - debinarizer, engine, FIFO, aligner
+     - the oldest open checkpoint predicted wrong, and the true scan
+   * - ``syn_word``, ``coef_word`` with valid and ready
+     - debinarizer, packers
+     - the output words
+   * - ``abort_request``, ``end_word_sent``
+     - core control, syntax packer
+     - queue an abort word; the end word has been transferred
+   * - ``ev_*``
+     - units, performance counters
+     - bins decoded in the cycle, stall, first re-decoded bin, FIFO read done with its cycle count
