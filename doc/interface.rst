@@ -165,7 +165,7 @@ Unmapped addresses read 0, writes to them and to read-only registers are ignored
    * - 0x044
      - ``PERF_BINS``
      - RO
-     - Bins decoded by the engine, re-decoded bins included
+     - Bins of the decoded path: bins that a replay discards are taken off again, so this equals the substream's bin count
    * - 0x048
      - ``PERF_REPLAYS``
      - RO

@@ -71,10 +71,10 @@ The engine hands the FIFO up to four records a cycle, and eight records make one
      - Tag
    * - 0 to 185
      - regular bin, code is the context index
-     - [6] last bin of the syntax element, [3:0] coefficient position in the 4x4 group (raster) for ``sig_coeff_flag``, ``coeff_abs_level_greater1_flag`` and ``coeff_abs_level_greater2_flag``, else 0
+     - see below
    * - 0xC0 + e
      - bypass bin of element e (table below)
-     - [6] last bin of the element, [3:0] coefficient position for ``coeff_sign_flag`` and ``coeff_abs_level_remaining``, partition index for ``mpm_idx`` and ``rem_intra_luma_pred_mode``, else 0
+     - see below
    * - 0xE0
      - terminate bin (``end_of_slice_segment_flag``)
      - 0
@@ -111,6 +111,12 @@ The engine hands the FIFO up to four records a cycle, and eight records make one
    * - 0xFF
      - padding
      - 0
+
+The tag of a regular or bypass bin has bit 6 set on the last bin of a syntax element, so the debinarizer never needs the element's length.
+Bits 5 and 4 give the partition index of prediction unit elements (``prev_intra_luma_pred_flag``, ``mpm_idx``, ``rem_intra_luma_pred_mode``, ``merge_flag``, ``merge_idx``, ``inter_pred_idc``, ``ref_idx_l*``, the MVD elements and ``mvp_l*_flag``).
+Bits 1 and 0 give the list and, for MVD elements, the component (bit 0 is 1 for vertical) of inter elements.
+Bits 3 to 0 give the coefficient's position in its 4x4 group (4y + x) for ``sig_coeff_flag``, ``coeff_abs_level_greater1_flag``, ``coeff_abs_level_greater2_flag``, ``coeff_sign_flag`` and ``coeff_abs_level_remaining``.
+Other tag bits are 0.
 
 The byte formed by the bin and the tag (bin in bit 7) carries the fields of the information records 0xF1 to 0xF5, first field in the high bits.
 
@@ -294,7 +300,13 @@ Speculation and checkpoints
 
 The scan order (``scanIdx``) of an intra luma TU of 4x4 or 8x8 and of an intra 4x4 chroma TU depends on the intra prediction mode, which only the debinarizer rebuilds, because it needs the neighbours' modes.
 At the start of such a residual the engine predicts the scan, writes a marker record with the prediction and opens a checkpoint.
-The prediction is the true scan of the last resolved checkpoint of the same kind, or 0 (diagonal) after a start.
+The prediction is made from the bins that the engine has already decoded, so the reference model can tell which residuals will be replayed:
+
+- luma, ``prev_intra_luma_pred_flag`` 0: the mode lies between ``rem_intra_luma_pred_mode`` and that value plus 3, and the engine predicts the scan of the mode ``rem_intra_luma_pred_mode`` + 2;
+- luma, ``prev_intra_luma_pred_flag`` 1: the engine predicts 0 (diagonal);
+- chroma: ``intra_chroma_pred_mode`` 0 to 3 gives planar, 26, 10 or DC unless the luma mode is the same (then 34), and the engine predicts the scan of planar, 26, 10 or DC; for ``intra_chroma_pred_mode`` 4 it predicts the scan that it predicted for the luma of partition 0.
+
+The scan of a mode follows the standard: modes 6 to 14 give ``scanIdx`` 2 (vertical), modes 22 to 30 give 1 (horizontal), and every other mode gives 0.
 
 .. list-table::
    :header-rows: 1
@@ -415,4 +427,4 @@ All of these run on ``core_clk``.
      - queue an abort word; the end word has been transferred
    * - ``ev_*``
      - units, performance counters
-     - bins decoded in the cycle, stall, first re-decoded bin, FIFO read done with its cycle count
+     - bins decoded in the cycle, stall, first re-decoded bin, bins discarded by a replay (``ev_discard`` with ``ev_discard_valid``, in the cycle of the restore), FIFO read done with its cycle count
