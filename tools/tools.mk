@@ -1,0 +1,29 @@
+# Tool invocations of the flow. The Makefile names stages only; the tools are named here.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+# tech needs no tool of its own
+RUN_TECH = tclsh flow/tech.tcl $(PLATFORM) $(BUILD)/tech > $(BUILD)/tech.log 2>&1 || { cat $(BUILD)/tech.log; exit 1; }
+
+# Synthesis: gatesyn, mapped at SS, stages kept for the equivalence check
+RUN_SYNTH = mkdir -p $(BUILD)/synth && printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/rtl_files.txt && \
+	$(GATESYN) tools/synth.tcl $(TOP) $(BUILD)/synth/rtl_files.txt $(BUILD)/tech/macro_libs.txt \
+	constraints/$(TOP)_func.sdc $(BUILD)/synth $(THREADS) $(SYNTH_SLVT) > $(BUILD)/synth.log 2>&1 \
+	|| { tail -40 $(BUILD)/synth.log; exit 1; }
+
+# Layout stages: laypnr runs flow/STAGE.tcl, which reads and writes build/flow/STAGE
+RUN_STAGE = mkdir -p $(BUILD)/$(1) && FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_THREADS=$(THREADS) \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	|| { tail -40 $(BUILD)/$(1).log; exit 1; }
+
+# Pictures: openroad, which reads the DEF that the layout stages write
+RUN_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) \
+	$(OPENROAD) -exit -no_splash -gui flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	|| { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# Flow checks on the placed DEF: openroad reads it with the kit's LEFs
+RUN_TARGET_CHECK = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) $(OPENROAD) -exit -no_splash checks/floorplan_targets.tcl \
+	> $(BUILD)/checks/targets.log 2>&1; status=$$?; grep -E '^(ok|FAIL)' $(BUILD)/checks/targets.log; exit $$status
