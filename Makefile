@@ -1,0 +1,61 @@
+# cabac_dec: make tech synth floorplan pdn place, make flow-check, make eqcheck
+
+TOP := cabac_dec
+DESIGN_JSON ?= design.json
+BUILD ?= build/flow
+THREADS ?= 8
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+SYNTH_SLVT ?= 1
+
+RTL_FILES = $(shell python3 flow/design.py $(DESIGN_JSON) files)
+STAMP = python3 flow/stamp.py
+MACRO_VIEWS := $(wildcard $(PLATFORM)/lef/fakeram*.lef $(PLATFORM)/lib/NLDM/fakeram*.lib)
+
+include tools/tools.mk
+
+.PHONY: all tech synth floorplan pdn place picture flow-check eqcheck FORCE
+all: place
+
+tech: $(BUILD)/tech/macros.txt
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+pdn: $(BUILD)/pdn/$(TOP).odb
+place: $(BUILD)/place/$(TOP).def
+
+# Technology set-up
+$(BUILD)/tech/inputs.sha: FORCE
+	@$(STAMP) $@ flow/tech.tcl $(MACRO_VIEWS)
+$(BUILD)/tech/macros.txt: $(BUILD)/tech/inputs.sha
+	$(RUN_TECH)
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: $(BUILD)/tech/macros.txt FORCE
+	@$(STAMP) $@ -s "slvt $(SYNTH_SLVT)" tools/synth.tcl constraints/$(TOP)_func.sdc $(DESIGN_JSON) $(RTL_FILES) \
+		$(BUILD)/tech/macro_libs.txt
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	$(RUN_SYNTH)
+
+# Floorplan with the flops swapped for scan flops
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
+	@$(STAMP) $@ flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/$(TOP)_func.sdc \
+		$(BUILD)/synth/$(TOP).v $(BUILD)/tech/macro_lefs.txt $(BUILD)/tech/macro_libs.txt
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
+	$(call RUN_STAGE,floorplan)
+
+# Power grid
+$(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
+	@$(STAMP) $@ flow/common.tcl flow/pdn.tcl $(BUILD)/floorplan/$(TOP).odb
+$(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
+	$(call RUN_STAGE,pdn)
+
+# Placement with the scan chains stitched
+$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
+	@$(STAMP) $@ flow/common.tcl flow/place.tcl flow/scan_stitch.tcl constraints/$(TOP)_func.sdc \
+		constraints/$(TOP)_shift.sdc $(BUILD)/pdn/$(TOP).odb
+$(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha
+	$(call RUN_STAGE,place)
+
+picture: $(BUILD)/place/$(TOP).def
+	$(RUN_PICTURE)
+
+FORCE:
