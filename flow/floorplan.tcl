@@ -1,0 +1,270 @@
+# Floorplan of cabac_dec: outline, macros, rows and taps, pins, engine region, scan flops
+
+source [file dirname [info script]]/common.tcl
+
+read_lefs
+read_libs
+read_verilog $build/synth/$top.v
+link_design $top
+read_constraints constraints/${top}_func.sdc
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+proc area_of {insts} {
+    set total 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set total [expr {$total + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    return $total
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+
+# Instances of a master whose name holds each of the pieces, in order. The database keeps
+# the netlist's escapes (g_bank\\[0\\]), so names are compared without them.
+proc find_insts {master args} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set name [string map {\\ {}} [$inst getName]]
+        set at 0
+        foreach piece $args {
+            set at [string first $piece $name $at]
+            if {$at < 0} break
+            incr at [string length $piece]
+        }
+        if {$at >= 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Outline
+# The core holds cells, taps and macros at 52% from the first synthesis, 1.5 wide to 1 high.
+# Taps add about one cell in 120 on ASAP7 at a 25 um step.
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite asap7sc7p5t]
+    if {$site ne "NULL"} break
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set cell_area [area_of $cells]
+set macro_area [area_of $macros]
+set tap_share 0.009
+set utilization 0.52
+set aspect 1.5
+set core_margin 1.08
+
+set frozen [file join [file dirname [info script]] outline.tcl]
+if {[file exists $frozen]} {
+    # The outline was fixed at RTL freeze.
+    source $frozen
+} else {
+    set core_area [expr {($cell_area * (1 + $tap_share) + $macro_area) / $utilization}]
+    set core_width [expr {sqrt($core_area * $aspect)}]
+    set core_height [expr {$core_width / $aspect}]
+}
+
+# Macro row: four banks, each two macros with their pins facing a shared channel, no gap between banks
+set ram_master [[ord::get_db] findMaster fakeram_256x64]
+set ram_width [um [$ram_master getWidth]]
+set ram_height [um [$ram_master getHeight]]
+set least_channel 14.0
+set least_width [expr {4 * (2 * $ram_width + $least_channel)}]
+if {$core_width < $least_width} {
+    puts "floorplan: core widened from [format %.2f $core_width] to [format %.2f $least_width] um to fit the macro row"
+    set core_width $least_width
+}
+set core_width [expr {ceil($core_width / $site_width / 2) * 2 * $site_width}]
+set core_height [expr {ceil($core_height / $row_height / 2) * 2 * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+
+# FIFO macros
+# The south strip below them holds the register port; its height is a multiple of the row pitch.
+set south_strip [expr {40 * $row_height}]
+set bank_pitch [expr {$core_width / 4}]
+set channel [expr {$bank_pitch - 2 * $ram_width}]
+set ram_bottom [expr {$core_bottom + $south_strip}]
+set ram_top [expr {$ram_bottom + $ram_height}]
+proc snap {value step} { expr {round($value / $step) * $step} }
+for {set bank 0} {$bank < 4} {incr bank} {
+    set lo [find_insts fakeram_256x64 u_fifo "g_bank\[$bank\]" u_ram_lo]
+    set hi [find_insts fakeram_256x64 u_fifo "g_bank\[$bank\]" u_ram_hi]
+    if {[llength $lo] != 1 || [llength $hi] != 1} {
+        fail "floorplan: bank $bank needs one u_ram_lo and one u_ram_hi macro, found [llength $lo] and [llength $hi]"
+    }
+    set left [expr {$core_left + $bank * $bank_pitch}]
+    # The low half is mirrored so that its pins, on the macro's west edge, face east into the channel.
+    place_macro -macro_name [[lindex $lo 0] getName] -orientation MY \
+        -location [list [snap $left $site_width] [snap $ram_bottom $row_height]]
+    place_macro -macro_name [[lindex $hi 0] getName] -orientation R0 \
+        -location [list [snap [expr {$left + $ram_width + $channel}] $site_width] [snap $ram_bottom $row_height]]
+}
+
+# Line buffer at the west edge, pins east towards the engine
+set north_strip [expr {48 * $row_height}]
+set engine_bottom [expr {$ram_top + 8 * $row_height}]
+set engine_top [expr {$core_top - $north_strip}]
+set line_buffer [find_insts fakeram7_128x64 u_engine]
+if {[llength $line_buffer] != 1} {
+    fail "floorplan: expected one fakeram7_128x64 under u_engine, found [llength $line_buffer]"
+}
+set line_master [[lindex $line_buffer 0] getMaster]
+set line_height [um [$line_master getHeight]]
+set line_width [um [$line_master getWidth]]
+set line_bottom [expr {($engine_bottom + $engine_top - $line_height) / 2}]
+place_macro -macro_name [[lindex $line_buffer 0] getName] -orientation MY \
+    -location [list $core_left [snap $line_bottom $row_height]]
+
+foreach inst $macros {
+    $inst setPlacementStatus FIRM
+}
+set unplaced [lmap inst $macros { expr {[$inst isPlaced] ? [continue] : [$inst getName]} }]
+if {[llength $unplaced]} {
+    fail "floorplan: macros left unplaced: $unplaced"
+}
+
+# Rows and taps
+# Rows stop a site row short of each macro so that the macro pins stay reachable.
+set halo_x 1.08
+set halo_y [expr {2 * $row_height}]
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Keep-outs
+# A hard blockage rings each macro out to its halo, and each channel holds cells at
+# 60% at most, leaving room for the 148 macro inputs and 128 outputs that meet there.
+foreach inst $macros {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [dbu [expr {max([um [$box xMin]] - $halo_x, $core_left)}]] [dbu [expr {max([um [$box yMin]] - $halo_y, $core_bottom)}]] \
+        [dbu [expr {min([um [$box xMax]] + $halo_x, $core_right)}]] [dbu [expr {min([um [$box yMax]] + $halo_y, $core_top)}]]
+}
+for {set bank 0} {$bank < 4} {incr bank} {
+    set left [expr {$core_left + $bank * $bank_pitch + $ram_width + $halo_x}]
+    set right [expr {$core_left + $bank * $bank_pitch + $ram_width + $channel - $halo_x}]
+    set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $ram_bottom] [dbu $right] [dbu $ram_top]]
+    $blockage setMaxDensity 60
+}
+
+# Pins
+# North, west to east: bitstream in, syntax out, coefficient out, each LSB first with valid and ready after it.
+proc bus {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+set north [concat [bus bs_data 128] bs_valid bs_ready [bus syn_data 64] syn_valid syn_ready \
+                  [bus coef_data 256] coef_valid coef_ready]
+set axi {}
+foreach bterm [$block getBTerms] {
+    if {[string match s_axi_* [$bterm getName]]} {
+        lappend axi [$bterm getName]
+    }
+}
+set axi [lsort -dictionary $axi]
+set south_middle {core_clk cfg_clk rst_n}
+set scan [concat scan_en [bus scan_in 4] [bus scan_out 4]]
+
+# Pins sit on M5 tracks, evenly spread; every port must be placed exactly once.
+set track_pitch 0.048
+set track_offset 0.012
+proc place_row {names edge from to} {
+    global die_height track_pitch track_offset
+    set count [llength $names]
+    set step [expr {($to - $from) / $count}]
+    set y [expr {$edge eq "north" ? $die_height : 0}]
+    set index 0
+    foreach name $names {
+        set x [expr {$from + ($index + 0.5) * $step}]
+        set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
+        place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
+        incr index
+    }
+}
+place_row $north north $core_left $core_right
+place_row $axi south $core_left [expr {$core_left + 0.4 * $core_width}]
+place_row $south_middle south [expr {$core_left + 0.45 * $core_width}] [expr {$core_left + 0.55 * $core_width}]
+place_row $scan south [expr {$core_left + 0.8 * $core_width}] $core_right
+set placed [concat $north $axi $south_middle $scan]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $placed} {
+        fail "floorplan: port [$bterm getName] has no place on the outline"
+    }
+}
+
+# Scan flops
+source [file dirname [info script]]/scan_swap.tcl
+
+# Engine region
+# The range and offset loop and its context table stay together west of centre,
+# between the line buffer and the middle of the block, under the aligner.
+set engine_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+    if {[string match u_engine* [$inst getName]]} {
+        lappend engine_cells $inst
+    }
+}
+set engine_area [area_of $engine_cells]
+set region_left [expr {$core_left + $line_width + 2 * $halo_x}]
+set region_height [expr {$engine_top - $engine_bottom}]
+set region_width [expr {$engine_area / 0.6 / $region_height}]
+set region_width [expr {min(max($region_width, 20.0), $core_left + 0.5 * $core_width - $region_left)}]
+set region [odb::dbRegion_create $block engine]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu $region_left] [dbu $engine_bottom] \
+    [dbu [expr {$region_left + $region_width}]] [dbu $engine_top]
+foreach inst $engine_cells {
+    $region addInst $inst
+}
+
+# Figures
+set tap_area [area_of [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getType] eq "CORE_WELLTAP" ? $inst : [continue]}
+}]]
+set placed_area [expr {[area_of [$block getInsts]]}]
+set core_area [expr {$core_width * $core_height}]
+set outline [open $build/floorplan/outline.txt w]
+puts $outline "cell_area_um2 [format %.1f $cell_area]"
+puts $outline "macro_area_um2 [format %.1f $macro_area]"
+puts $outline "tap_area_um2 [format %.1f $tap_area]"
+puts $outline "core_width_um [format %.3f $core_width]"
+puts $outline "core_height_um [format %.3f $core_height]"
+puts $outline "die_width_um [format %.3f $die_width]"
+puts $outline "die_height_um [format %.3f $die_height]"
+puts $outline "channel_um [format %.3f $channel]"
+puts $outline "engine_region_um [format {%.2f %.2f %.2f %.2f} $region_left $engine_bottom [expr {$region_left + $region_width}] $engine_top]"
+puts $outline "utilization_pct [format %.2f [expr {100 * $placed_area / $core_area}]]"
+close $outline
+puts [exec cat $build/floorplan/outline.txt]
+
+save_stage floorplan
