@@ -1,0 +1,61 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets across boundaries and corners.
+Each finding below held, and the plan was changed where a fix was possible.
+The last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - ``coef_ready`` high in cycle n-1 and low in cycle n while group A is on the pins: with a registered ready the packer loads B over A at edge n+1, and the reverse pattern sends A twice. AXI B and R responses fail alike.
+     - high
+     - Data and valid stay registered, and each ready input drives its output register's and skid buffer's load enables in the same cycle (about 710 ps on the north edge, 1.325 ns on AXI).
+     - Every bench run takes the outputs with random and bursty ready, one-cycle drops included, and counts each transfer; the ``regs`` run holds ``bready`` and ``rready`` low and tied high; setup timing of the ready-to-enable paths at SS in sign-off.
+   * - DR2
+     - An intra 8x8 luma TU with its last position in sub-block 3 and greater-than-one flags of 1 in sub-blocks 3, 2 and 1 touches 35 to 37 contexts, more than the 30 that a checkpoint holds.
+     - high
+     - The 8x8 kind saves the 27 contexts that the non-DC sub-blocks reach, and the DC sub-block's greater-than-one flags stall only while the checkpoint is open. The 4x4 kinds save all their contexts.
+     - ``mispredict`` run (a mispredicted 8x8 TU reaching greater-than-one set 3), the RTL assertion that every context written under an open checkpoint lies in its saved set, and the saved sets checked against the reference model's context use.
+   * - DR3
+     - With 32x32 CTBs, CTUs 2w and 2w+1 share line-buffer word w. CTU 2w's write waits behind a speculated TU, CTU 2w+1 reads the old word, and its write-back restores CTU 2w's old columns.
+     - high
+     - A CTU-start read whose address matches the held write takes the held word, and a write-back changes only its own CTU's columns.
+     - ``ctb32`` and ``ctb16`` runs over three CTU rows, with a speculated TU ending an even CTU.
+   * - DR4
+     - A substream ends on a speculated TU whose records fill six slots of a word that is never written, so the checkpoint never resolves and the block hangs.
+     - high
+     - The packer writes a partial word in every cycle without records and after a marker or end record; done is reported only after the end record has passed with no checkpoint open, and a start is refused until then.
+     - ``mispredict`` run (the substream ends on a mispredicted TU and reaches its end word and ``DONE``); ``regs`` run (a start before done is refused).
+   * - DR5
+     - A dependent slice segment starting mid-row re-initialized all 186 contexts, so its first regular bin decoded with the wrong state; availability across the segments was also wrong.
+     - high
+     - A start mode for dependent segments keeps the context table, and ``SLICE_ADDR`` gives availability across the segments of one slice.
+     - ``dependent`` run, compared word for word with the reference model.
+   * - DR6
+     - A group header has left on ``syn_`` while its coefficient word waits; a core reset drops the word and the neighbour pairs the next coefficient word with the old header. A word held on ``bs_`` through the reset would be taken as the next substream's first.
+     - medium
+     - A core reset aborts the substream, ``bs_ready`` stays low until the next start, the first syntax word after it is an abort word, and the host flushes the stream channel before the next start.
+     - Reset runs: ``CTRL.CORE_RESET`` and ``rst_n`` each alone between a header and its coefficient word with ``bs_valid`` held high, then an access on every port in the first cycle after the reset.
+   * - DR7
+     - A counter kept in ``cfg_clk`` sees every other core cycle, so latencies resolve in steps of two and a 5-cycle replay can pass as 4.
+     - medium
+     - Counters and latency monitors count in ``core_clk``, are cleared only by ``rst_n``, and the configuration unit reads a registered copy.
+     - Every run compares ``PERF_BINS`` and ``PERF_REPLAYS`` with the model's counts, replays falling on both core phases.
+   * - DR8
+     - A risk, not shown to fail: one regular bin a cycle leaves a ceiling near 1.2 bins a cycle, and a right prediction still costs a release round trip when the next bins fall outside the saved sets.
+     - medium
+     - The rate is budgeted from the workload's bin statistics before the RTL, and the packer's word may bypass the banks when the FIFO is empty.
+     - ``workload`` run's ``FIGURE bin_rate``, with stall and replay counts beside it; the rate budget.
+   * - DR9
+     - Sign-off feeds the supply over the block's M9 pins and adds the stated macro power to the macros' own Liberty power, about 3.7 mW a FIFO macro in all.
+     - medium
+     - No change to the 3% limit: the M9 straps are the supply pins that the chip's grid continues, and the drop above them belongs to the chip. The added power makes the check conservative. Gating idle bank clocks stays an option.
+     - Sign-off ``ir`` at the workload's power, with the drop under the FIFO row reported.
