@@ -27,3 +27,8 @@ RUN_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) \
 # Flow checks on the placed DEF: openroad reads it with the kit's LEFs
 RUN_TARGET_CHECK = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) $(OPENROAD) -exit -no_splash checks/floorplan_targets.tcl \
 	> $(BUILD)/checks/targets.log 2>&1; status=$$?; grep -E '^(ok|FAIL)' $(BUILD)/checks/targets.log; exit $$status
+
+# Placement figures of one mode, in its own session so that each mode's SDC is read alone
+RUN_REPORT = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_MODE=$(1) \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/report_$(1).log flow/report.tcl > /dev/null 2>&1 \
+	|| { tail -40 $(BUILD)/report_$(1).log; exit 1; }
