@@ -50,10 +50,12 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 
 # Placement with the scan chains stitched
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
-	@$(STAMP) $@ flow/common.tcl flow/place.tcl flow/scan_stitch.tcl constraints/$(TOP)_func.sdc \
+	@$(STAMP) $@ flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl constraints/$(TOP)_func.sdc \
 		constraints/$(TOP)_shift.sdc $(BUILD)/pdn/$(TOP).odb
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha
 	$(call RUN_STAGE,place)
+	$(call RUN_REPORT,func)
+	$(call RUN_REPORT,shift)
 
 picture: $(BUILD)/place/$(TOP).def
 	$(RUN_PICTURE)

@@ -40,9 +40,13 @@ proc read_libs {} {
     }
 }
 
+# The platform gives M8 and M9 no resistance, which stops the power grid analysis;
+# the values are the extraction rules' own.
 proc read_rc {} {
     global platform
     source $platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 # A query in the SDC that matches nothing stops the stage, so that a constraint

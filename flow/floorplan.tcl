@@ -157,17 +157,13 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
     -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Keep-outs
-# A hard blockage rings each macro out to its halo, and each channel holds cells at
-# 60% at most, leaving room for the 148 macro inputs and 128 outputs that meet there.
-foreach inst $macros {
-    set box [$inst getBBox]
-    odb::dbBlockage_create $block \
-        [dbu [expr {max([um [$box xMin]] - $halo_x, $core_left)}]] [dbu [expr {max([um [$box yMin]] - $halo_y, $core_bottom)}]] \
-        [dbu [expr {min([um [$box xMax]] + $halo_x, $core_right)}]] [dbu [expr {min([um [$box yMax]] + $halo_y, $core_top)}]]
-}
+# The cut rows keep cells a halo away from every macro. Each channel holds cells at 60%
+# at most, to leave room for the 148 macro inputs and 128 outputs that meet there; the
+# blockage stops short of the row ends, where the end caps stand.
+set endcap_room 0.54
 for {set bank 0} {$bank < 4} {incr bank} {
-    set left [expr {$core_left + $bank * $bank_pitch + $ram_width + $halo_x}]
-    set right [expr {$core_left + $bank * $bank_pitch + $ram_width + $channel - $halo_x}]
+    set left [expr {$core_left + $bank * $bank_pitch + $ram_width + $halo_x + $endcap_room}]
+    set right [expr {$core_left + $bank * $bank_pitch + $ram_width + $channel - $halo_x - $endcap_room}]
     set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $ram_bottom] [dbu $right] [dbu $ram_top]]
     $blockage setMaxDensity 60
 }
