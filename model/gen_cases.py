@@ -1,0 +1,466 @@
+#!/usr/bin/env python3
+"""Generate the test cases in tests/cases from random syntax, encode them and check them by decoding."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from cabac_encoder import encode_case  # noqa: E402
+from cabac_model import context_use, statistics, write_case  # noqa: E402
+from syntax import (KIND_LUMA_8X8, PART_2Nx2N, PART_NxN, PRED_BI, PRED_L0, PRED_L1, SCAN,  # noqa: E402
+                    SLICE_B, SLICE_I, SLICE_P, Params, scan_of_mode)
+
+# profiles: probabilities of the generated syntax
+BASE = {
+    "split": [0.9, 0.6, 0.4],
+    "intra": 0.3,
+    "skip": 0.35,
+    "nxn": 0.5,
+    "merge": 0.4,
+    "bi": 0.4,
+    "part_inter": {PART_2Nx2N: 0.6, "other": 0.4},
+    "tq_bypass": 0.0,
+    "root_cbf": 0.75,
+    "split_tu": 0.4,
+    "cbf_luma": {True: 0.92, False: 0.7},
+    "cbf_chroma": {True: 0.6, False: 0.4},
+    "prev_flag": 0.65,
+    "mpm_idx": [0.6, 0.25, 0.15],
+    "chroma_mode": [0.2, 0.08, 0.08, 0.04, 0.6],
+    "transform_skip": 0.15,
+    "density": {True: 0.75, False: 0.6},
+    "decay": 3.0,
+    "magnitude": {True: 3.0, False: 2.0},
+    "chroma_scale": 0.6,
+    "qp_delta": (-2, 3),
+    "sao_merge_left": 0.3,
+    "sao_merge_up": 0.2,
+    "mispredict": 0.0,
+    "gt1_set3": False,
+}
+
+
+class Generator:
+    """Chooses every syntax element value that the writer asks for."""
+
+    def __init__(self, seed, params, ctus, profile, override=None):
+        self.rng = random.Random(seed)
+        self.p = params
+        self.ctus = ctus
+        self.profile = dict(BASE)
+        self.profile.update(profile)
+        self.override = override
+        self.cu_kind = None
+
+    def choose(self, name, **info):
+        if self.override is not None:
+            value = self.override(self, name, info)
+            if value is not None:
+                return value
+        return getattr(self, "c_" + name)(**info)
+
+    def flip(self, probability):
+        return int(self.rng.random() < probability)
+
+    def pick(self, weights):
+        r = self.rng.random() * sum(weights)
+        for i, weight in enumerate(weights):
+            r -= weight
+            if r < 0:
+                return i
+        return len(weights) - 1
+
+    # structure
+
+    def c_end_of_slice_segment_flag(self, ctu, count):
+        return int(count >= self.ctus)
+
+    def c_split_cu_flag(self, x0, y0, log2_size, depth):
+        table = self.profile["split"]
+        return self.flip(table[min(depth, len(table) - 1)])
+
+    def c_cu_transquant_bypass_flag(self, **cu):
+        return self.flip(self.profile["tq_bypass"])
+
+    def c_cu_skip_flag(self, **cu):
+        r = self.rng.random()
+        if r < self.profile["intra"]:
+            self.cu_kind = "intra"
+        elif r < self.profile["intra"] + (1 - self.profile["intra"]) * self.profile["skip"]:
+            self.cu_kind = "skip"
+        else:
+            self.cu_kind = "inter"
+        return int(self.cu_kind == "skip")
+
+    def c_pred_mode_flag(self, **cu):
+        return int(self.cu_kind == "intra")
+
+    def c_part_mode(self, intra, allowed, log2, **cu):
+        if intra:
+            return PART_NxN if self.flip(self.profile["nxn"]) else PART_2Nx2N
+        if self.rng.random() < self.profile["part_inter"][PART_2Nx2N] or len(allowed) == 1:
+            return PART_2Nx2N
+        return self.rng.choice([a for a in allowed if a != PART_2Nx2N])
+
+    # intra modes
+
+    # a plan is (prev_intra_luma_pred_flag, how the mode is picked)
+    def c_intra_luma_plan(self, index, count, x0, y0, log2):
+        return (self.flip(self.profile["prev_flag"]), "normal")
+
+    def c_intra_luma_mode(self, plan, candidates, index):
+        if plan[0]:
+            return self.pick(self.profile["mpm_idx"])
+        return self.rng.randrange(32)
+
+    def c_intra_chroma_pred_mode(self, luma):
+        return self.pick(self.profile["chroma_mode"])
+
+    # inter
+
+    def c_merge_flag(self, **info):
+        return self.flip(self.profile["merge"])
+
+    def c_merge_idx(self, cmax, **info):
+        return min(cmax, self.pick([0.55, 0.2, 0.12, 0.08, 0.05]))
+
+    def c_inter_pred_idc(self, small, **info):
+        if small:
+            return self.rng.choice([PRED_L0, PRED_L1])
+        if self.flip(self.profile["bi"]):
+            return PRED_BI
+        return self.rng.choice([PRED_L0, PRED_L1])
+
+    def c_ref_idx(self, cmax, **info):
+        return min(cmax, self.pick([0.6, 0.2, 0.1, 0.1]))
+
+    def magnitude_mvd(self):
+        band = self.pick([0.3, 0.2, 0.3, 0.15, 0.05])
+        return [0, 1, self.rng.randint(2, 8), self.rng.randint(9, 64), self.rng.randint(65, 600)][band]
+
+    def c_mvd(self, **info):
+        return tuple(self.magnitude_mvd() * self.rng.choice((1, -1)) for _ in range(2))
+
+    def c_mvp_flag(self, **info):
+        return self.flip(0.4)
+
+    def c_rqt_root_cbf(self, **cu):
+        return self.flip(self.profile["root_cbf"])
+
+    # transform tree
+
+    def c_split_transform_flag(self, x0, y0, log2, depth, intra):
+        return self.flip(self.profile["split_tu"])
+
+    def c_cbf_chroma(self, c_idx, x0, y0, log2, depth, intra):
+        return self.flip(self.profile["cbf_chroma"][bool(intra)])
+
+    def c_cbf_luma(self, x0, y0, log2, depth, intra):
+        return self.flip(self.profile["cbf_luma"][bool(intra)])
+
+    def c_cu_qp_delta(self, x0, y0):
+        low, high = self.profile["qp_delta"]
+        return self.rng.randint(low, high)
+
+    def c_transform_skip_flag(self, c_idx):
+        return self.flip(self.profile["transform_skip"])
+
+    def c_residual(self, x0, y0, log2, c_idx, scan, intra, bypass, kind):
+        size = 1 << log2
+        density = self.profile["density"][bool(intra)]
+        magnitude = self.profile["magnitude"][bool(intra)]
+        if c_idx:
+            density *= self.profile["chroma_scale"]
+            magnitude *= self.profile["chroma_scale"]
+        decay = self.profile["decay"]
+        levels = [0] * (size * size)
+        for y in range(size):
+            for x in range(size):
+                distance = (x + y) / max(1, size - 1)
+                if self.rng.random() < density * math.exp(-decay * distance):
+                    mean = 1 + magnitude * math.exp(-decay * distance)
+                    value = 1
+                    while self.rng.random() < 1 - 1 / mean and value < 2000:
+                        value += 1
+                    levels[y * size + x] = value * self.rng.choice((1, -1))
+        if kind == KIND_LUMA_8X8 and self.profile["gt1_set3"]:
+            # every sub-block gets levels above one, so the later sub-blocks use greater-than-one set 3
+            for ys in range(2):
+                for xs in range(2):
+                    for _ in range(3):
+                        x = (xs << 2) + self.rng.randrange(4)
+                        y = (ys << 2) + self.rng.randrange(4)
+                        levels[y * size + x] = self.rng.randint(2, 6) * self.rng.choice((1, -1))
+        if not any(levels):
+            levels[0] = self.rng.choice((1, -1, 2))
+        if self.p.sign_data_hiding and not bypass:
+            hide_signs(levels, log2, scan)
+        return levels
+
+    # SAO
+
+    def c_sao_merge_left_flag(self):
+        return self.flip(self.profile["sao_merge_left"])
+
+    def c_sao_merge_up_flag(self):
+        return self.flip(self.profile["sao_merge_up"])
+
+    def c_sao_type_idx(self, c_idx):
+        return self.pick([0.3, 0.3, 0.4])
+
+    def c_sao_offsets(self, c_idx, cmax, sao_type):
+        offsets = [min(cmax, self.pick([0.3, 0.3, 0.2, 0.1, 0.1]) + (cmax if self.flip(0.05) else 0))
+                   for _ in range(4)]
+        signs = [self.flip(0.5) for _ in range(4)]
+        return offsets + signs
+
+    def c_sao_band_position(self):
+        return self.rng.randrange(32)
+
+    def c_sao_eo_class(self):
+        return self.rng.randrange(4)
+
+
+def hide_signs(levels, log2, scan):
+    """Set the sign that sign data hiding leaves out to the parity of its group's sum."""
+    size = 1 << log2
+    for xs, ys in SCAN[(log2 - 2, scan)]:
+        positions = [n for n in range(15, -1, -1)
+                     if levels[((ys << 2) + SCAN[(2, scan)][n][1]) * size + (xs << 2) + SCAN[(2, scan)][n][0]]]
+        if not positions or positions[0] - positions[-1] <= 3:
+            continue
+        total = 0
+        for n in positions:
+            xp, yp = SCAN[(2, scan)][n]
+            total += abs(levels[((ys << 2) + yp) * size + (xs << 2) + xp])
+        xp, yp = SCAN[(2, scan)][positions[-1]]
+        index = ((ys << 2) + yp) * size + (xs << 2) + xp
+        levels[index] = -abs(levels[index]) if total % 2 else abs(levels[index])
+
+
+def mispredicting_choice(rng, flag, candidates):
+    """An mpm_idx or rem_intra_luma_pred_mode whose true scan differs from the predicted one, or None."""
+    options = []
+    if flag:
+        options = [i for i in range(3) if scan_of_mode(candidates[i]) != 0]
+    else:
+        for rem in range(32):
+            mode = rem
+            for c in sorted(candidates):
+                if mode >= c:
+                    mode += 1
+            if scan_of_mode(mode) != scan_of_mode(rem + 2):
+                options.append(rem)
+    return rng.choice(options) if options else None
+
+
+class MispredictingGenerator(Generator):
+    """Forces the intra modes so that the engine's scan prediction fails."""
+
+    last_plan_missed = False
+
+    def c_intra_luma_plan(self, index, count, x0, y0, log2):
+        if self.rng.random() < self.profile["mispredict"]:
+            return (self.flip(0.3), "miss")
+        return (self.flip(self.profile["prev_flag"]), "normal")
+
+    def c_intra_luma_mode(self, plan, candidates, index):
+        if index == 0:
+            self.last_plan_missed = False
+        if plan[1] == "miss":
+            choice = mispredicting_choice(self.rng, plan[0], candidates)
+            if choice is not None:
+                if index == 0:
+                    self.last_plan_missed = True
+                return choice
+        if plan[1] == "hit":
+            hits = [i for i in range(3) if scan_of_mode(candidates[i]) == 0]
+            return hits[0] if hits else 0
+        return super().c_intra_luma_mode(plan, candidates, index)
+
+    def c_intra_chroma_pred_mode(self, luma):
+        if self.last_plan_missed:
+            return 4
+        if luma == 26:
+            return 1
+        if luma == 10:
+            return 2
+        return self.pick(self.profile["chroma_mode"])
+
+
+# forced structure for the cases that need a given CU at a given place
+
+def force_last_cu_intra(even_only, mispredict_share):
+    """Make the bottom-right 8x8 CU of a CTU an intra CU with chroma residuals, so the CTU ends on a speculated TU."""
+
+    def override(gen, name, info):
+        p = gen.p
+        ctb = p.ctb_size
+        if "x0" in info or "x" in info:
+            x = info.get("x0", info.get("x"))
+            y = info.get("y0", info.get("y"))
+        else:
+            return None
+        ctu = (y >> p.log2_ctb) * p.width_ctbs + (x >> p.log2_ctb)
+        if even_only and ctu % 2:
+            return None
+        corner_x = ((x >> p.log2_ctb) << p.log2_ctb) + ctb - 8
+        corner_y = ((y >> p.log2_ctb) << p.log2_ctb) + ctb - 8
+        if name == "split_cu_flag":
+            size = 1 << info["log2_size"]
+            if x <= corner_x < x + size and y <= corner_y < y + size and size > 8:
+                return 1
+            return None
+        if (x, y) != (corner_x, corner_y):
+            return None
+        if name == "cu_skip_flag":
+            gen.cu_kind = "intra"
+            return 0
+        if name == "pred_mode_flag":
+            return 1
+        if name == "part_mode":
+            return PART_2Nx2N
+        if name == "cu_transquant_bypass_flag":
+            return 0
+        if name == "split_transform_flag":
+            return 0
+        if name == "cbf_chroma" or name == "cbf_luma":
+            return 1
+        if name == "intra_luma_plan" and info["index"] == 0:
+            if gen.rng.random() < mispredict_share:
+                return (0, "miss")
+            return (1, "hit")
+        return None
+
+    return override
+
+
+class ForcedGenerator(MispredictingGenerator):
+    pass
+
+
+# the cases
+
+def base_params(**changes):
+    return Params(**changes)
+
+
+def case_small():
+    p = base_params(slice_type=SLICE_I, slice_qp=30, log2_ctb=4, log2_min_cb=3, log2_min_tb=2, log2_max_tb=4,
+                    max_th_depth_intra=1, max_th_depth_inter=1, width=16, height=16)
+    gen = Generator(11, p, 1, {"split": [0.5], "nxn": 0.5, "density": {True: 0.4, False: 0.3}})
+    return [(p, gen, False)]
+
+
+def case_intra():
+    p = base_params(slice_type=SLICE_I, slice_qp=27, log2_ctb=6, log2_min_cb=3, log2_min_tb=2, log2_max_tb=5,
+                    max_th_depth_intra=2, max_th_depth_inter=1, width=256, height=64,
+                    sign_data_hiding=1, transform_skip_enabled=1)
+    gen = Generator(21, p, 4, {"split": [0.85, 0.7, 0.6], "nxn": 0.4, "prev_flag": 0.4, "split_tu": 0.5,
+                               "density": {True: 0.55, False: 0.5}, "magnitude": {True: 2.0, False: 1.5}})
+    return [(p, gen, False)]
+
+
+def case_workload():
+    p = base_params(slice_type=SLICE_P, slice_qp=24, max_num_merge_cand=5, num_ref_idx_l0_minus1=3,
+                    slice_sao_luma_flag=1, slice_sao_chroma_flag=1, sign_data_hiding=1, cu_qp_delta_enabled=1,
+                    diff_cu_qp_delta_depth=1, transform_skip_enabled=1, amp_enabled=1,
+                    log2_ctb=6, log2_min_cb=3, log2_min_tb=2, log2_max_tb=5, max_th_depth_intra=1,
+                    max_th_depth_inter=2, width=7680, height=4320, first_ctu=120 * 20, slice_addr=120 * 20)
+    gen = Generator(31, p, 14, {"split": [0.97, 0.75, 0.55], "intra": 0.3, "nxn": 0.55})
+    return [(p, gen, False)]
+
+
+def case_mispredict():
+    p = base_params(slice_type=SLICE_I, slice_qp=26, log2_ctb=4, log2_min_cb=3, log2_min_tb=2, log2_max_tb=4,
+                    max_th_depth_intra=1, width=48, height=16, transform_skip_enabled=1)
+    gen = ForcedGenerator(41, p, 3, {"split": [1.0], "nxn": 0.5, "mispredict": 0.85, "gt1_set3": True,
+                                     "split_tu": 0.2}, force_last_cu_intra(False, 1.0))
+    return [(p, gen, False)]
+
+
+def case_ctb(log2_ctb, seed):
+    ctb = 1 << log2_ctb
+    p = base_params(slice_type=SLICE_P, slice_qp=26, max_num_merge_cand=3, log2_ctb=log2_ctb, log2_min_cb=3,
+                    log2_min_tb=2, log2_max_tb=min(5, log2_ctb), max_th_depth_intra=1, max_th_depth_inter=1,
+                    width=128, height=3 * ctb, sign_data_hiding=1)
+    ctus = p.width_ctbs * 3
+    gen = ForcedGenerator(seed, p, ctus, {"split": [0.6, 0.5, 0.4], "intra": 0.2, "skip": 0.5, "mispredict": 0.3,
+                                          "density": {True: 0.5, False: 0.4}},
+                          force_last_cu_intra(True, 0.5))
+    return [(p, gen, False)]
+
+
+def case_dependent():
+    p = base_params(slice_type=SLICE_P, slice_qp=28, max_num_merge_cand=4, num_ref_idx_l0_minus1=1,
+                    slice_sao_luma_flag=1, slice_sao_chroma_flag=1, sign_data_hiding=1, log2_ctb=5, log2_min_cb=3,
+                    log2_min_tb=2, log2_max_tb=5, max_th_depth_intra=1, max_th_depth_inter=1, width=128, height=96)
+    first = Generator(51, p, 6, {"split": [0.6, 0.5, 0.4], "density": {True: 0.5, False: 0.4}})
+    second_params = p.copy(first_ctu=6)
+    second = Generator(52, second_params, 6, {"split": [0.6, 0.5, 0.4], "density": {True: 0.5, False: 0.4}})
+    return [(p, first, False), (second_params, second, True)]
+
+
+def case_features():
+    common = dict(max_num_merge_cand=5, num_ref_idx_l0_minus1=2, num_ref_idx_l1_minus1=1,
+                  slice_sao_luma_flag=1, slice_sao_chroma_flag=1, sign_data_hiding=1, cu_qp_delta_enabled=1,
+                  diff_cu_qp_delta_depth=2, transquant_bypass_enabled=1, transform_skip_enabled=1, amp_enabled=1,
+                  bit_depth_10=1, log2_ctb=5, log2_min_cb=3, log2_min_tb=2, log2_max_tb=4,
+                  max_th_depth_intra=2, max_th_depth_inter=0, width=96, height=64)
+    first = base_params(slice_type=SLICE_B, slice_qp=30, **common)
+    second = base_params(slice_type=SLICE_B, slice_qp=20, cabac_init_flag=1, mvd_l1_zero_flag=1,
+                         first_ctu=3, slice_addr=3, **common)
+    profile = {"split": [0.7, 0.5, 0.3], "intra": 0.25, "skip": 0.25, "tq_bypass": 0.2, "transform_skip": 0.4,
+               "part_inter": {PART_2Nx2N: 0.3, "other": 0.7}, "bi": 0.6, "qp_delta": (-26, 25),
+               "density": {True: 0.5, False: 0.4}}
+    return [(first, Generator(61, first, 3, profile), False), (second, Generator(62, second, 3, profile), False)]
+
+
+CASES = {
+    "small": case_small,
+    "intra": case_intra,
+    "workload": case_workload,
+    "mispredict": case_mispredict,
+    "ctb32": lambda: case_ctb(5, 71),
+    "ctb16": lambda: case_ctb(4, 72),
+    "dependent": case_dependent,
+    "features": case_features,
+}
+
+
+def build(name):
+    substreams = encode_case(CASES[name]())
+    return substreams
+
+
+def describe(name, substreams):
+    s = statistics(substreams)
+    bins = s["bins"]
+    mix = f"{100 * s['regular'] / bins:.1f}/{100 * s['bypass'] / bins:.1f}/{100 * s['terminate'] / bins:.2f}"
+    return (f"{name:11s} bins {bins:6d}  CTUs {s['ctus']:3d}  bins/CTU {bins / s['ctus']:7.1f}  "
+            f"regular/bypass/terminate % {mix}  speculated {s['speculated']:4d}  replays {s['replays']:3d}  "
+            f"syn {s['syn_words']:5d}  coef {s['coef_words']:5d}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("output", nargs="?", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                                   "..", "tests", "cases"))
+    parser.add_argument("--case", action="append", choices=sorted(CASES))
+    parser.add_argument("--contexts", action="store_true", help="print the contexts each speculation kind touched")
+    args = parser.parse_args()
+    for name in args.case or list(CASES):
+        substreams = build(name)
+        write_case(os.path.join(args.output, name), substreams, name)
+        print(describe(name, substreams))
+        if args.contexts:
+            for kind, entry in sorted(context_use(substreams).items()):
+                print(f"  kind {kind}: {entry['count']} residuals, largest {entry['max']} contexts, "
+                      f"union {len(entry['all'])}, before the DC sub-block {len(entry['outside_dc'])}")
+
+
+if __name__ == "__main__":
+    main()
