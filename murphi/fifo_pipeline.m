@@ -118,7 +118,7 @@ end;
 
 ruleset engine_word : boolean; finish : boolean; wrong : boolean do
   rule "cycle"
-    (!engine_word | (held < BUFFERS & !flush))
+    (!engine_word | held < BUFFERS)
     & (!finish | (work.valid & !mismatch & !flush))
     & (!wrong | (work.valid & !finish & !mismatch & !flush))
   ==>
