@@ -355,12 +355,28 @@ def case_small():
     return [(p, gen, False)]
 
 
+def large_intra_blocks(gen, name, info):
+    """CTU 0 is one 64x64 CU, and CTU 1 starts with a 32x32 CU holding one 32x32 TU."""
+    x = info.get("x0", info.get("x"))
+    if x is None or info.get("y0", info.get("y")) != 0:
+        return None
+    if name == "split_cu_flag":
+        if x == 0:
+            return 0
+        if x == 64:
+            return int(info["depth"] == 0)
+    if name == "split_transform_flag" and 64 <= x < 96 and info["log2"] == 5:
+        return 0
+    return None
+
+
 def case_intra():
     p = base_params(slice_type=SLICE_I, slice_qp=27, log2_ctb=6, log2_min_cb=3, log2_min_tb=2, log2_max_tb=5,
                     max_th_depth_intra=2, max_th_depth_inter=1, width=256, height=64,
                     sign_data_hiding=1, transform_skip_enabled=1)
     gen = Generator(21, p, 4, {"split": [0.85, 0.7, 0.6], "nxn": 0.4, "prev_flag": 0.4, "split_tu": 0.5,
-                               "density": {True: 0.55, False: 0.5}, "magnitude": {True: 2.0, False: 1.5}})
+                               "density": {True: 0.55, False: 0.5}, "magnitude": {True: 2.0, False: 1.5}},
+                    large_intra_blocks)
     return [(p, gen, False)]
 
 
@@ -370,7 +386,9 @@ def case_workload():
                     diff_cu_qp_delta_depth=1, transform_skip_enabled=1, amp_enabled=1,
                     log2_ctb=6, log2_min_cb=3, log2_min_tb=2, log2_max_tb=5, max_th_depth_intra=1,
                     max_th_depth_inter=2, width=7680, height=4320, first_ctu=120 * 20, slice_addr=120 * 20)
-    gen = Generator(31, p, 14, {"split": [0.97, 0.75, 0.55], "intra": 0.3, "nxn": 0.55})
+    gen = Generator(31, p, 12, {"split": [0.97, 0.75, 0.55], "intra": 0.3, "nxn": 0.33, "skip": 0.3,
+                                "density": {True: 0.85, False: 0.75}, "magnitude": {True: 5.0, False: 3.5},
+                                "decay": 2.5})
     return [(p, gen, False)]
 
 
