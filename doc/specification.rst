@@ -345,6 +345,21 @@ On a mismatch it pulses ``spec_replay`` with the true scan: the FIFO and the rea
    * - 4
      - latest allowed first re-decoded bin
 
+Replay protocol rules
+---------------------
+
+The replay protocol was model-checked before its RTL was written (the protocol check page gives the models, their sizes and what they leave out).
+These rules came out of it, and the RTL keeps them:
+
+#. A marker is always the first record of its FIFO word. After a mismatch the debinarizer drops the rest of that word and its working word, and from its mismatch edge until the flush it drops every word that arrives.
+#. Release and replay travel to the engine on one path, in the order they were sent, and each names the oldest open checkpoint. A replay closes every open checkpoint; the restored slot stays the oldest, and the next marker reuses it.
+#. A slot freed by a release at one edge can be allocated from the next edge on. The test for a full checkpoint store uses the registered open count.
+#. A substream is done only when the debinarizer has passed the end record, no release is in flight and the engine has no open checkpoint.
+#. When a read and a write meet on one bank, the read wins, and the packer keeps the losing word and writes it later.
+#. The debinarizer requests a word only when the FIFO holds more words than it has requested and not yet received, and it owes at most two words (its input register and its working word).
+#. In the cycle in which the replay request is registered, the FIFO writes nothing, empties both packer word buffers (a word held back by a bank conflict too), sets the read pointer to the write pointer, clears the request, macro and read-register stages and the debinarizer's input register and working word, and returns the debinarizer's full credit.
+#. The request logic looks only at the registered mismatch, so a request made in the cycle of the compare is removed by the flush at edge 2.
+
 Bin FIFO
 --------
 
@@ -428,3 +443,67 @@ All of these run on ``core_clk``.
    * - ``ev_*``
      - units, performance counters
      - bins decoded in the cycle, stall, first re-decoded bin, bins discarded by a replay (``ev_discard`` with ``ev_discard_valid``, in the cycle of the restore), FIFO read done with its cycle count
+
+Clocks, reset and modes
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Units
+   * - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+     - aligner, engine, FIFO, debinarizer, packers, core control, performance counters
+   * - ``cfg_clk``
+     - 2.5 ns
+     - 10 ns
+     - AXI4-Lite slave and register file
+
+Both clocks come from one source outside the block, and every rising edge of ``cfg_clk`` meets a rising edge of ``core_clk`` at the ports.
+The constraints therefore time the two domains together, and every path between them is a single 1.25 ns cycle whose slack depends on the balance of the two clock trees.
+There is no asynchronous clock and no clock-domain crossing other than the reset pin.
+A start reaches the core as a toggle, so that the core sees it once although the configuration domain holds it for two core cycles.
+
+``rst_n`` passes a two-flop synchronizer in each domain and then acts as a synchronous reset, because the kit has no scan flop with an asynchronous reset.
+The core domain's reset is the synchronized pin or ``core_reset_req`` from the register file, held for 8 core cycles.
+
+In ``func`` mode ``scan_en`` is 0, and clock gates (the kit's ICG behind ``cabac_clock_gate``) stop the checkpoint slots and other rarely loaded banks.
+In ``shift`` mode both clock ports carry the 100 MHz tester clock, ``scan_en`` is 1 and opens every clock gate through its test enable, and every flop except the synchronizers' first stages is on one of four chains: chains 0 to 2 on ``core_clk``, chain 3 on ``cfg_clk``.
+
+Timing budget
+-------------
+
+Every input from the north neighbour arrives 500 ps after the clock and every output to it must be valid 550 ps before the next edge, both counted from the mean clock arrival at the block's registers.
+A data or valid input therefore has 1.25 ns less 500 ps and the 40 ps uncertainty, about 710 ps, and goes straight into its register.
+A ready input has the same 710 ps to reach the load enables of its output register and skid buffer, which is about 520 loads on the coefficient port, so it drives them through a buffer tree alone.
+An output leaves a register at the pin, with 1.25 ns less 550 ps and the uncertainty, about 660 ps, for clock-to-output and wire.
+AXI4-Lite signals have 1.1 ns in and out against the 2.5 ns ``cfg_clk``.
+
+The regular-bin loop (context state, rLPS, range and offset update, renormalization, the state write-back and the next context's selection) closes in one 1.25 ns cycle at SS (0.63 V, 100 C) with 5% OCV.
+Synthesis maps to LVT, and SLVT stands on the loop and a few other critical paths, up to 32% of the cells.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.5 to 1 with its long side north, sized for 52% utilization (cells, taps and macros over the core) at the first synthesis, and is fixed at RTL freeze.
+The north edge carries the 454 data pins of the neighbour's channel, west to east: ``bs_data[0]`` to ``bs_data[127]``, ``bs_valid``, ``bs_ready``, ``syn_data[0]`` to ``syn_data[63]``, ``syn_valid``, ``syn_ready``, ``coef_data[0]`` to ``coef_data[255]``, ``coef_valid``, ``coef_ready``.
+The south edge carries the AXI4-Lite port at the west end, the clocks and the reset in the middle and the scan ports at the east end.
+
+Under the north edge lies a strip of port registers: the aligner's input registers at the west end, the syntax packer next and the coefficient packer over the east half.
+The engine stands below the aligner, west of the centre, in its own placement region with the context table, and the line buffer macro stands at the west edge facing it.
+The debinarizer and its lanes stand below the coefficient packer.
+The eight FIFO macros stand in one row above the south strip, bank 0 at the west, the two macros of each bank mirrored so that their pins face a shared channel that holds the bank's read mux and read register.
+
+Signals route on M1 to M7 and the supply on M8 and M9, whose M9 straps are the block's supply pins.
+Static IR drop is held to 3% of each rail with 1.5 mW added for each FIFO macro and 0.8 mW for the line buffer.
+The block is the chip's only level below the chip grid, so the drop above its M9 pins belongs to the chip's own budget.
+
+Open questions
+--------------
+
+- The context table holds 186 entries, but the syntax that the block parses uses 154. The 32 others are allocated to range-extension and screen-content elements, which the block does not parse, so their flops are loaded at initialization and never read; synthesis may remove them. Whether to parse those elements or to shrink the table is for the product owner to decide.
+- Tiles, wavefronts and PCM are not parsed; the host must not start such a substream.
