@@ -231,6 +231,7 @@ def decode_case(substreams, signed_form=False):
         sub.syn = syntax.syn
         sub.coef = syntax.coef
         sub.speculations = syntax.speculations
+        sub.residuals = syntax.residuals
         sub.counts = (coder.regular, coder.bypass_count, coder.terminate_count)
         sub.ctu_count = syntax.ctu_count
         sub.values = syntax.values

@@ -10,7 +10,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cabac_encoder import encode_case  # noqa: E402
 from cabac_model import context_use, statistics, write_case  # noqa: E402
-from syntax import (KIND_LUMA_8X8, PART_2Nx2N, PART_NxN, PRED_BI, PRED_L0, PRED_L1, SCAN,  # noqa: E402
+from tables import CTX  # noqa: E402
+from syntax import (CODE_RESIDUAL, KIND_LUMA_8X8, PART_2Nx2N, PART_NxN, PRED_BI, PRED_L0, PRED_L1, SCAN,  # noqa: E402
                     SLICE_B, SLICE_I, SLICE_P, Params, scan_of_mode)
 
 # profiles: probabilities of the generated syntax
@@ -427,14 +428,14 @@ def case_features():
                   slice_sao_luma_flag=1, slice_sao_chroma_flag=1, sign_data_hiding=1, cu_qp_delta_enabled=1,
                   diff_cu_qp_delta_depth=2, transquant_bypass_enabled=1, transform_skip_enabled=1, amp_enabled=1,
                   bit_depth_10=1, log2_ctb=5, log2_min_cb=3, log2_min_tb=2, log2_max_tb=4,
-                  max_th_depth_intra=2, max_th_depth_inter=0, width=96, height=64)
+                  max_th_depth_intra=2, max_th_depth_inter=0, width=96, height=96)
     first = base_params(slice_type=SLICE_B, slice_qp=30, **common)
     second = base_params(slice_type=SLICE_B, slice_qp=20, cabac_init_flag=1, mvd_l1_zero_flag=1,
-                         first_ctu=3, slice_addr=3, **common)
+                         first_ctu=5, slice_addr=5, **common)
     profile = {"split": [0.7, 0.5, 0.3], "intra": 0.25, "skip": 0.25, "tq_bypass": 0.2, "transform_skip": 0.4,
                "part_inter": {PART_2Nx2N: 0.3, "other": 0.7}, "bi": 0.6, "qp_delta": (-26, 25),
-               "density": {True: 0.5, False: 0.4}}
-    return [(first, Generator(61, first, 3, profile), False), (second, Generator(62, second, 3, profile), False)]
+               "density": {True: 0.5, False: 0.4}, "sao_merge_up": 0.6}
+    return [(first, Generator(61, first, 5, profile), False), (second, Generator(62, second, 4, profile), False)]
 
 
 CASES = {
@@ -449,8 +450,70 @@ CASES = {
 }
 
 
+def syntax_words(substreams, kind):
+    return [w for s in substreams for w in s.syn if w >> 60 == kind]
+
+
+def residual_starts(substreams):
+    found = set()
+    for sub in substreams:
+        for record in sub.records:
+            if (record >> 7) & 0xFF == CODE_RESIDUAL:
+                byte = ((record >> 15) << 7) | (record & 0x7F)
+                found.add((byte >> 6, (byte >> 4) & 3, (byte >> 2) & 3))
+    return found
+
+
+def requirements(name, substreams):
+    """What each case is for; the generator stops when a case no longer covers it."""
+    missing = []
+    speculations = [x for s in substreams for x in s.speculations]
+    set3 = set(range(CTX["coeff_abs_level_greater1_flag"] + 12, CTX["coeff_abs_level_greater1_flag"] + 16))
+    cus = syntax_words(substreams, 2)
+    if name == "intra":
+        sizes = {8 << ((w >> 32) & 3) for w in cus}
+        modes = {(w >> (54 - 6 * i)) & 63 for w in syntax_words(substreams, 3) for i in range(4)}
+        if sizes != {8, 16, 32, 64} or modes != set(range(35)):
+            missing.append("every intra CU size and luma mode")
+        if any((0, size, scan) not in residual_starts(substreams) for size in (0, 1) for scan in (0, 1, 2)):
+            missing.append("all three scans in 4x4 and 8x8 luma")
+    if name == "mispredict":
+        if {x["kind"] for x in speculations if x["replay"]} != {0, 1, 2}:
+            missing.append("a replay of each kind")
+        if not any(x["kind"] == KIND_LUMA_8X8 and x["replay"] and x["contexts"] & set3 for x in speculations):
+            missing.append("an 8x8 replay reaching greater-than-one set 3")
+        ctu, speculated, replay = substreams[-1].residuals[-1]
+        if not replay:
+            missing.append("the substream ending on a replayed residual")
+    if name in ("ctb32", "ctb16"):
+        last = {}
+        for ctu, speculated, replay in substreams[0].residuals:
+            last[ctu] = speculated
+        if not all(last.get(ctu) for ctu in range(0, substreams[0].ctu_count, 2)):
+            missing.append("every even CTU ending on a speculated residual")
+    if name == "features":
+        sao = syntax_words(substreams, 0xA)
+        types = {((w >> 58) & 3, (w >> 56) & 3) for w in sao}
+        if not {(c, t) for c in range(3) for t in (1, 2)} <= types or not any((w >> 24) & 1 for w in sao) \
+                or not any((w >> 23) & 1 for w in sao):
+            missing.append("SAO types and merges on every component")
+        parts = {(w >> 27) & 7 for w in cus if not (w >> 30) & 1}
+        if not {4, 5, 6, 7} <= parts or not any((w >> 26) & 1 for w in cus):
+            missing.append("AMP and transquant bypass")
+        groups = syntax_words(substreams, 7)
+        if not any((w >> 22) & 1 for w in groups) or not any((w >> 28) & 1 for w in syntax_words(substreams, 6)):
+            missing.append("transform skip and cu_qp_delta")
+        inter = syntax_words(substreams, 4)
+        if not any((w >> 52) & 3 == 2 and not (w >> 57) & 1 for w in inter):
+            missing.append("bi-prediction")
+    return missing
+
+
 def build(name):
     substreams = encode_case(CASES[name]())
+    missing = requirements(name, substreams)
+    if missing:
+        raise SystemExit(f"case {name} misses: {', '.join(missing)}")
     return substreams
 
 

@@ -202,6 +202,7 @@ class SliceData:
         self.syn = []
         self.coef = []
         self.speculations = []
+        self.residuals = []
         self.ctu_count = 0
         self.marker_count = 0
         self.values = []
@@ -764,6 +765,7 @@ class SliceData:
             record["contexts"], record["contexts_dc"] = self.coder.trace_stop()
             record["replay"] = predicted != true_scan
             self.speculations.append(record)
+        self.residuals.append((self.ctu_addr, kind is not None, kind is not None and predicted != true_scan))
         self.emit_groups(x0, y0, log2_size, c_idx, true_scan, *result)
 
     def wrong_path(self, x0, y0, log2_size, c_idx, scan):
