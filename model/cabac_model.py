@@ -344,7 +344,10 @@ def context_use(substreams):
 
 def check_case(folder, verbose=True):
     substreams, expected_replays = load_case(folder)
-    decode_case(substreams)
+    try:
+        decode_case(substreams)
+    except (StreamError, KeyError, IndexError) as error:
+        return [f"the stream does not decode: {error!r}"]
     errors = []
     syn = read_hex(os.path.join(folder, "syn.hex"))
     coef = read_hex(os.path.join(folder, "coef.hex"))
@@ -372,10 +375,7 @@ def main():
     args = parser.parse_args()
     failed = False
     for folder in args.case:
-        try:
-            errors = check_case(folder)
-        except StreamError as error:
-            errors = [f"stream error: {error}"]
+        errors = check_case(folder)
         for error in errors:
             print(f"FAIL {folder}: {error}")
         failed |= bool(errors)

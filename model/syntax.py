@@ -752,7 +752,7 @@ class SliceData:
             result = self.residual_coding(x0, y0, log2_size, c_idx, true_scan, levels)
         else:
             record = {"kind": kind, "predicted": predicted, "true": true_scan, "c_idx": c_idx,
-                      "log2": log2_size, "x": x0, "y": y0}
+                      "log2": log2_size, "x": x0, "y": y0, "record_index": len(self.coder.records)}
             if predicted != true_scan and not self.encoding:
                 record["wrong_path"] = self.wrong_path(x0, y0, log2_size, c_idx, predicted)
             if predicted == true_scan:
