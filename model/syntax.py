@@ -1,9 +1,4 @@
-"""Slice data syntax of the block, shared by the decoder and the encoder.
-
-The traversal asks a coder for every bin. The decoder's coder takes bins from the
-arithmetic decoder, the encoder's coder takes them from the values that a source
-(the stream generator) chooses, so both walk exactly the same syntax.
-"""
+"""Slice data syntax that the block parses, walked alike by the decoder and the encoder."""
 
 from dataclasses import dataclass, fields
 
@@ -219,8 +214,7 @@ class SliceData:
         self.coder.mark_last()
 
     def choose(self, name, **info):
-        value = self.src.choose(name, **info) if self.encoding else None
-        return value
+        return self.src.choose(name, **info) if self.encoding else None
 
     def log(self, name, value):
         self.values.append((name, value))
