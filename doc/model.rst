@@ -201,7 +201,7 @@ Over all cases:
 
 The 21 contexts of kind 0 are 41, 43 to 45, 61 to 63, 83 to 91, 127 to 130 and 151; those of kind 2 are 42, 58 to 60, 76 to 78, 110 to 118, 143 to 146 and 155.
 An 8x8 residual decoded with one scan touches at most 21 contexts before its DC sub-block (6 last-position prefixes, 2 ``coded_sub_block_flag``, 3 significance contexts of that scan, greater-than-one sets 2 and 3 and greater-than-two sets 2 and 3), and since the horizontal and vertical scans share their significance contexts, the diagonal scan adds 3 more, which gives the 24.
-``model.cabac_model.context_use`` gives these sets for any case.
+``python3 model/cabac_model.py CASE --contexts FILE`` lists the contexts of every speculated residual of a case on both paths, and ``--records FILE`` writes its records.
 
 Decisions where the specification is silent
 -------------------------------------------

@@ -342,6 +342,17 @@ def context_use(substreams):
     return union
 
 
+def write_contexts(path, substreams):
+    with open(path, "w") as handle:
+        handle.write("substream kind predicted true replay x y cIdx log2 | decoded path | predicted path\n")
+        for number, sub in enumerate(substreams):
+            for spec in sub.speculations:
+                wrong = spec.get("wrong_path", {}).get("contexts", spec["contexts"])
+                handle.write(f"{number} {spec['kind']} {spec['predicted']} {spec['true']} {int(spec['replay'])} "
+                             f"{spec['x']} {spec['y']} {spec['c_idx']} {spec['log2']} | "
+                             f"{' '.join(map(str, sorted(spec['contexts'])))} | {' '.join(map(str, sorted(wrong)))}\n")
+
+
 def check_case(folder, verbose=True):
     substreams, expected_replays = load_case(folder)
     try:
@@ -372,6 +383,7 @@ def main():
     parser = argparse.ArgumentParser(description="Decode a case folder and compare it with its expected words.")
     parser.add_argument("case", nargs="+")
     parser.add_argument("--records", help="write the decoded records here, one 16-bit record a line")
+    parser.add_argument("--contexts", help="write the contexts of every speculated residual here")
     args = parser.parse_args()
     failed = False
     for folder in args.case:
@@ -383,6 +395,10 @@ def main():
             substreams, _ = load_case(folder)
             decode_case(substreams)
             write_hex(args.records, [r for s in substreams for r in s.records], 4)
+        if args.contexts:
+            substreams, _ = load_case(folder)
+            decode_case(substreams)
+            write_contexts(args.contexts, substreams)
     print("FAIL" if failed else "PASS")
     sys.exit(1 if failed else 0)
 
