@@ -32,3 +32,15 @@ RUN_TARGET_CHECK = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) $(OPENROAD) -exit -no_spl
 RUN_REPORT = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_MODE=$(1) \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/report_$(1).log flow/report.tcl > /dev/null 2>&1 \
 	|| { tail -40 $(BUILD)/report_$(1).log; exit 1; }
+
+# Equivalence of the placed netlist with the RTL: gatesyn writes the reference, eqcheck
+# proves it in a real folder, with two clocks (so control_rule off) and scan_en held at 0.
+EQ_DIR = $(realpath $(BUILD))/eqcheck
+EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+	$(shell grep -E '/(fakeram_256x64|fakeram7_128x64)\.lib$$' $(BUILD)/tech/macro_libs.txt)
+RUN_EQCHECK = mkdir -p $(EQ_DIR) && \
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	-o $(EQ_DIR)/ref.v --findings $(EQ_DIR)/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 && \
+	python3 tools/eqcheck_job.py $(EQ_DIR) $(BUILD)/place/$(TOP).v $(EQ_DIR)/ref.v $(BUILD)/synth/stages $(EQ_LIBS) && \
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/run.log; exit $$status
