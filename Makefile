@@ -37,20 +37,20 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 
 # Floorplan with the flops swapped for scan flops
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
-	@$(STAMP) $@ flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/$(TOP)_func.sdc \
+	@$(STAMP) $@ flow/config.tcl flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/$(TOP)_func.sdc \
 		$(BUILD)/synth/$(TOP).v $(BUILD)/tech/macro_lefs.txt $(BUILD)/tech/macro_libs.txt
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	$(call RUN_STAGE,floorplan)
 
 # Power grid
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
-	@$(STAMP) $@ flow/common.tcl flow/pdn.tcl $(BUILD)/floorplan/$(TOP).odb
+	@$(STAMP) $@ flow/config.tcl flow/common.tcl flow/pdn.tcl $(BUILD)/floorplan/$(TOP).odb
 $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 	$(call RUN_STAGE,pdn)
 
 # Placement with the scan chains stitched
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
-	@$(STAMP) $@ flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl constraints/$(TOP)_func.sdc \
+	@$(STAMP) $@ flow/config.tcl flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl constraints/$(TOP)_func.sdc \
 		constraints/$(TOP)_shift.sdc $(BUILD)/pdn/$(TOP).odb
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha
 	$(call RUN_STAGE,place)
@@ -59,5 +59,16 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha
 
 picture: $(BUILD)/place/$(TOP).def
 	$(RUN_PICTURE)
+
+# Checks of CI: the placed design against the floorplan and scan targets, and the
+# withdrawn macro nowhere in the build. The place stage itself stops on unconstrained
+# endpoints, SDC queries that match nothing, illegal placement and cut-off supplies.
+flow-check: $(BUILD)/place/$(TOP).def
+	@mkdir -p $(BUILD)/checks
+	python3 checks/no_withdrawn_macro.py $(BUILD)/tech/macros.txt $(BUILD)/synth/$(TOP).v $(BUILD)/place/$(TOP).def
+	@$(RUN_TARGET_CHECK)
+
+eqcheck: $(BUILD)/place/$(TOP).def
+	@$(RUN_EQCHECK)
 
 FORCE:

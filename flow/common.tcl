@@ -1,5 +1,7 @@
 # Shared by the layout stages: kit views, strict constraint reading and checkpoints
 
+source [file dirname [info script]]/config.tcl
+
 set top $::env(FLOW_TOP)
 set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7

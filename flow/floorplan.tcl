@@ -65,9 +65,6 @@ set row_height [um [$site getHeight]]
 set cell_area [area_of $cells]
 set macro_area [area_of $macros]
 set tap_share 0.009
-set utilization 0.52
-set aspect 1.5
-set core_margin 1.08
 
 set frozen [file join [file dirname [info script]] outline.tcl]
 if {[file exists $frozen]} {
@@ -83,11 +80,11 @@ if {[file exists $frozen]} {
 set ram_master [[ord::get_db] findMaster fakeram_256x64]
 set ram_width [um [$ram_master getWidth]]
 set ram_height [um [$ram_master getHeight]]
-set least_channel 14.0
 set least_width [expr {4 * (2 * $ram_width + $least_channel)}]
 if {$core_width < $least_width} {
     puts "floorplan: core widened from [format %.2f $core_width] to [format %.2f $least_width] um to fit the macro row"
     set core_width $least_width
+    set core_height [expr {$core_width / $aspect}]
 }
 set core_width [expr {ceil($core_width / $site_width / 2) * 2 * $site_width}]
 set core_height [expr {ceil($core_height / $row_height / 2) * 2 * $row_height}]
@@ -151,9 +148,9 @@ if {[llength $unplaced]} {
 
 # Rows and taps
 # Rows stop a site row short of each macro so that the macro pins stay reachable.
-set halo_x 1.08
-set halo_y [expr {2 * $row_height}]
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+set halo_x $macro_halo_x
+set halo_y [expr {$macro_halo_rows * $row_height}]
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Keep-outs
@@ -165,7 +162,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
     set left [expr {$core_left + $bank * $bank_pitch + $ram_width + $halo_x + $endcap_room}]
     set right [expr {$core_left + $bank * $bank_pitch + $ram_width + $channel - $halo_x - $endcap_room}]
     set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $ram_bottom] [dbu $right] [dbu $ram_top]]
-    $blockage setMaxDensity 60
+    $blockage setMaxDensity $channel_density
 }
 
 # Pins
@@ -259,7 +256,8 @@ puts $outline "die_width_um [format %.3f $die_width]"
 puts $outline "die_height_um [format %.3f $die_height]"
 puts $outline "channel_um [format %.3f $channel]"
 puts $outline "engine_region_um [format {%.2f %.2f %.2f %.2f} $region_left $engine_bottom [expr {$region_left + $region_width}] $engine_top]"
-puts $outline "utilization_pct [format %.2f [expr {100 * $placed_area / $core_area}]]"
+puts $outline "synthesis_utilization_pct [format %.2f [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]"
+puts $outline "scan_utilization_pct [format %.2f [expr {100 * $placed_area / $core_area}]]"
 close $outline
 puts [exec cat $build/floorplan/outline.txt]
 

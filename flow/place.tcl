@@ -7,7 +7,7 @@ load_stage pdn
 read_constraints constraints/${top}_func.sdc
 
 set_dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*}
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Global placement
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1

@@ -6,7 +6,7 @@ source [file dirname [info script]]/common.tcl
 set mode $::env(FLOW_MODE)
 load_stage place
 read_constraints constraints/${top}_$mode.sdc
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement
 
 set figures [open $build/place/figures_$mode.txt w]

@@ -4,7 +4,6 @@
 # runs in bands from the top of its area down, so that it ends near the scan pins
 # on the south edge.
 
-set chain_clocks {core_clk core_clk core_clk cfg_clk}
 set band_height 10.8
 
 set block [ord::get_db_block]

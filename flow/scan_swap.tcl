@@ -1,8 +1,5 @@
 # Scan flops in place of the plain ones, with scan_en on every SE pin
 
-# Synchronizers' first stages see rst_n unclocked and must never sit on a chain.
-set sync_first_stage {*u_sync*stage1*}
-
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0

@@ -1,0 +1,288 @@
+# Holds the placed design and the flow's settings to the floorplan and scan targets.
+#
+# openroad -exit checks/floorplan_targets.tcl, with FLOW_BUILD and FLOW_TOP set. It reads
+# the placed DEF (or TARGET_DEF), the floorplan figures and the scan chain list. Every
+# finding prints a FAIL line and the script exits 1. To see it fail, point TARGET_DEF at a
+# copy of the placed DEF with two north pins swapped or a macro turned to R0.
+
+source [file join [file dirname [info script]] .. flow config.tcl]
+
+set build $::env(FLOW_BUILD)
+set top $::env(FLOW_TOP)
+set def [expr {[info exists ::env(TARGET_DEF)] ? $::env(TARGET_DEF) : "$build/place/$top.def"}]
+set chain_file [expr {[info exists ::env(TARGET_CHAINS)] ? $::env(TARGET_CHAINS) : "$build/place/scan_chains.tsv"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set failures 0
+
+proc check {condition message} {
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "ok   $message"
+    } else {
+        puts "FAIL $message"
+        incr ::failures
+    }
+}
+
+proc lines {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return [lsearch -all -inline -not [split $text "\n"] {}]
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach lef [lines $build/tech/macro_lefs.txt] {
+    read_lef $lef
+}
+read_def $def
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# Settings
+check {$top_signal_layer eq "M7" && [lindex [split $signal_layers -] end] eq "M7"} \
+    "signals route on $signal_layers, nothing above M7"
+check {$supply_pin_layer eq "M9"} "supply pins on $supply_pin_layer"
+check {abs($utilization - 0.52) < 1e-6 && abs($aspect - 1.5) < 1e-6} "outline set for 52% at 1.5:1"
+set macro_list [lines $build/tech/macros.txt]
+check {"fakeram_256x128" ni $macro_list && [llength $macro_list] > 0} "macro list holds [llength $macro_list] shapes, no fakeram_256x128"
+
+# Outline
+set figures {}
+foreach line [lines $build/floorplan/outline.txt] {
+    dict set figures {*}$line
+}
+set width [um [$core dx]]
+set height [um [$core dy]]
+check {abs($width / $height - 1.5) < 0.02} "core [format %.2f $width] x [format %.2f $height] um, ratio [format %.3f [expr {$width / $height}]]"
+set floorplan_utilization [dict get $figures synthesis_utilization_pct]
+check {abs($floorplan_utilization - 52.0) <= 1.5} "utilization at the floorplan $floorplan_utilization% of the core"
+
+# Macros
+proc plain {name} { string map {\\ {}} $name }
+set rams {}
+set line_buffer {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [plain [$inst getName]]
+    if {$master eq "fakeram_256x64" && [regexp {u_fifo.*g_bank\[(\d)\].*u_ram_(lo|hi)} $name -> bank half]} {
+        dict set rams $bank $half $inst
+    } elseif {$master eq "fakeram7_128x64" && [string match u_engine* $name]} {
+        lappend line_buffer $inst
+    }
+}
+check {[dict size $rams] == 4} "four FIFO banks found"
+set bottom ""
+set previous_right -1
+foreach bank [lsort -integer [dict keys $rams]] {
+    set lo [dict get $rams $bank lo]
+    set hi [dict get $rams $bank hi]
+    set lo_box [$lo getBBox]
+    set hi_box [$hi getBBox]
+    check {[$lo getOrient] eq "MY" && [$hi getOrient] eq "R0"} \
+        "bank $bank: u_ram_lo [$lo getOrient], u_ram_hi [$hi getOrient], pins facing the channel"
+    set channel [um [expr {[$hi_box xMin] - [$lo_box xMax]}]]
+    check {$channel >= $least_channel} "bank $bank: channel [format %.2f $channel] um wide"
+    if {$bottom eq ""} {
+        set bottom [$lo_box yMin]
+    }
+    check {[$lo_box yMin] == $bottom && [$hi_box yMin] == $bottom} "bank $bank in the macro row"
+    check {[$lo_box xMin] > $previous_right} "bank $bank east of the banks before it"
+    set previous_right [$hi_box xMax]
+    foreach inst [list $lo $hi] {
+        check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "[plain [$inst getName]] fixed"
+    }
+}
+check {[llength $line_buffer] == 1} "one line buffer under u_engine"
+foreach inst $line_buffer {
+    check {[$inst getOrient] eq "MY" && [[$inst getBBox] xMin] == [$core xMin]} \
+        "line buffer at the west edge, pins east ([$inst getOrient])"
+}
+
+# Keep-outs: no row comes within the halo of a macro, and each channel has its partial blockage
+set row_height 0.27
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - round(($macro_halo_x - 0.01) * $dbu)}]
+    set x1 [expr {[$box xMax] + round(($macro_halo_x - 0.01) * $dbu)}]
+    set y0 [expr {[$box yMin] - round(($macro_halo_rows * $row_height - 0.01) * $dbu)}]
+    set y1 [expr {[$box yMax] + round(($macro_halo_rows * $row_height - 0.01) * $dbu)}]
+    set intruders 0
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMax] > $x0 && [$rbox xMin] < $x1 && [$rbox yMax] > $y0 && [$rbox yMin] < $y1} {
+            incr intruders
+        }
+    }
+    check {$intruders == 0} "no row inside the halo of [plain [$inst getName]]"
+}
+set channel_blockages 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == $channel_density} {
+        incr channel_blockages
+    }
+}
+check {$channel_blockages == 4} "$channel_blockages channel blockages at $channel_density%"
+
+# Pins
+proc bus {name width} {
+    lmap index [lsort -integer [lsearch -all [lrepeat $width x] x]] { set _ "$name\[$index\]" }
+}
+set north_order [concat [bus bs_data 128] bs_valid bs_ready [bus syn_data 64] syn_valid syn_ready \
+                        [bus coef_data 256] coef_valid coef_ready]
+set sides {}
+set north {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        check 0 "[$bterm getName] placed"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMax] >= [$die yMax]} {
+        set side north
+        lappend north [list $x [$bterm getName]]
+    } elseif {[$box yMin] <= [$die yMin]} {
+        set side south
+    } else {
+        set side other
+    }
+    dict set sides [$bterm getName] [list $side $x $layer]
+}
+set north_names [lmap pin [lsort -integer -index 0 $north] { lindex $pin 1 }]
+check {$north_names eq $north_order} "north edge holds exactly the [llength $north_order] data pins in order, west to east"
+set wrong_layers [lmap {name side} $sides { expr {[lindex $side 2] in {M3 M5 M7} ? [continue] : $name} }]
+check {![llength $wrong_layers]} "pins on vertical layers up to M7 ([llength $wrong_layers] others)"
+set axi_east 0
+set middle_west 1e12
+set middle_east 0
+set scan_west 1e12
+dict for {name side} $sides {
+    lassign $side edge x
+    if {[string match s_axi_* $name]} {
+        check {$edge eq "south"} "$name on the south edge" 
+        set axi_east [expr {max($axi_east, $x)}]
+    } elseif {$name in {core_clk cfg_clk rst_n}} {
+        check {$edge eq "south"} "$name on the south edge"
+        set middle_west [expr {min($middle_west, $x)}]
+        set middle_east [expr {max($middle_east, $x)}]
+    } elseif {[string match scan_* $name]} {
+        check {$edge eq "south"} "$name on the south edge"
+        set scan_west [expr {min($scan_west, $x)}]
+    }
+}
+check {$axi_east < $middle_west && $middle_east < $scan_west} "south edge: register port west, clocks and reset in the middle, scan east"
+
+# Scan chains
+set chains {}
+foreach line [lrange [lines $chain_file] 1 end] {
+    lassign [split $line \t] chain position clock name
+    dict lappend chains $chain [list $clock $name]
+}
+check {[dict size $chains] == [llength $chain_clocks]} "[dict size $chains] chains"
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+# The net that reaches a pin, back through buffers and inverters that repair put in
+proc source_net {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
+set on_chain {}
+dict for {chain members} $chains {
+    set expected [lindex $chain_clocks $chain]
+    set previous [source_net [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set broken 0
+    set mixed 0
+    set synchronizers 0
+    foreach member $members {
+        lassign $member clock name
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            incr broken
+            continue
+        }
+        dict set on_chain $name 1
+        if {[clock_port [[$inst findITerm CLK] getNet]] ne $expected} {
+            incr mixed
+        }
+        if {[string match $sync_first_stage $name]} {
+            incr synchronizers
+        }
+        if {[source_net [[$inst findITerm SI] getNet]] ne $previous} {
+            incr broken
+        }
+        set previous [source_net [[$inst findITerm QN] getNet]]
+    }
+    set out [source_net [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    check {$out eq $previous} "chain $chain ends on scan_out\[$chain\]"
+    check {$broken == 0} "chain $chain: [llength $members] flops linked in order ($broken breaks)"
+    check {$mixed == 0} "chain $chain: every flop on $expected ($mixed others)"
+    check {$synchronizers == 0} "chain $chain: no synchronizer first stage"
+}
+set left_over 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && ![dict exists $on_chain [$inst getName]]} {
+        incr left_over
+    }
+    if {[string match DFF* $master]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+check {$left_over == 0} "every scan flop on a chain ($left_over left over)"
+set stray [lmap name $plain_flops { expr {[string match $sync_first_stage $name] ? [continue] : $name} }]
+check {![llength $stray] && [llength $plain_flops]} \
+    "only the [llength $plain_flops] synchronizer first stages stay plain flops ([llength $stray] others)"
+
+puts "[expr {$failures ? "FAIL" : "ok  "}] targets: $failures failures"
+exit [expr {$failures ? 1 : 0}]

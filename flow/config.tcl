@@ -1,0 +1,21 @@
+# Settings of the cabac_dec flow, by stage; the target check reads them too
+
+# Floorplan
+set utilization 0.52
+set aspect 1.5
+set core_margin 1.08
+set tap_distance 25
+set macro_halo_x 1.08
+set macro_halo_rows 2
+set channel_density 60
+set least_channel 14.0
+
+# Scan
+# Synchronizer first stages see rst_n unclocked and stay off the chains.
+set sync_first_stage {*u_sync*stage1*}
+set chain_clocks {core_clk core_clk core_clk cfg_clk}
+
+# Routing
+set signal_layers M2-M7
+set top_signal_layer M7
+set supply_pin_layer M9
