@@ -21,7 +21,7 @@ RUN_STAGE = mkdir -p $(BUILD)/$(1) && FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_T
 
 # Pictures: openroad, which reads the DEF that the layout stages write
 RUN_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) \
-	$(OPENROAD) -exit -no_splash -gui flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	$(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	|| { tail -20 $(BUILD)/picture.log; exit 1; }
 
 # Flow checks on the placed DEF: openroad reads it with the kit's LEFs
