@@ -25,7 +25,7 @@ RUN_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) \
 	|| { tail -20 $(BUILD)/picture.log; exit 1; }
 
 # Flow checks on the placed DEF: openroad reads it with the kit's LEFs
-RUN_TARGET_CHECK = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) $(OPENROAD) -exit -no_splash checks/floorplan_targets.tcl \
+RUN_TARGET_CHECK = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_STAGE=$(CHECK_STAGE) $(OPENROAD) -exit -no_splash checks/floorplan_targets.tcl \
 	> $(BUILD)/checks/targets.log 2>&1; status=$$?; grep -E '^(ok|FAIL)' $(BUILD)/checks/targets.log; exit $$status
 
 # Placement figures of one mode, in its own session so that each mode's SDC is read alone
@@ -42,5 +42,5 @@ EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 RUN_EQCHECK = mkdir -p $(EQ_DIR) && \
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	-o $(EQ_DIR)/ref.v --findings $(EQ_DIR)/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 && \
-	python3 tools/eqcheck_job.py $(EQ_DIR) $(BUILD)/place/$(TOP).v $(EQ_DIR)/ref.v $(BUILD)/synth/stages $(EQ_LIBS) && \
+	python3 tools/eqcheck_job.py $(EQ_DIR) $(BUILD)/$(CHECK_STAGE)/$(TOP).v $(EQ_DIR)/ref.v $(BUILD)/synth/stages $(EQ_LIBS) && \
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 $(EQ_DIR)/run.log; exit $$status
