@@ -3,7 +3,7 @@
 TOP := cabac_dec
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
-THREADS ?= 8
+THREADS ?= $(or $(NUM_THREADS),8)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 SYNTH_SLVT ?= 1
 
@@ -13,13 +13,14 @@ MACRO_VIEWS := $(wildcard $(PLATFORM)/lef/fakeram*.lef $(PLATFORM)/lib/NLDM/fake
 
 include tools/tools.mk
 
-.PHONY: all tech synth floorplan pdn place picture flow-check eqcheck FORCE
+.PHONY: all tech synth floorplan pdn global_place place picture flow-check eqcheck ci FORCE
 all: place
 
 tech: $(BUILD)/tech/macros.txt
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
+global_place: $(BUILD)/global_place/$(TOP).def
 place: $(BUILD)/place/$(TOP).def
 
 # Technology set-up
@@ -48,10 +49,17 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
 $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 	$(call RUN_STAGE,pdn)
 
-# Placement with the scan chains stitched
-$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
-	@$(STAMP) $@ flow/config.tcl flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl constraints/$(TOP)_func.sdc \
-		constraints/$(TOP)_shift.sdc $(BUILD)/pdn/$(TOP).odb
+# Global placement with the scan chains stitched
+$(BUILD)/global_place/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
+	@$(STAMP) $@ flow/config.tcl flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl \
+		constraints/$(TOP)_func.sdc $(BUILD)/pdn/$(TOP).odb
+$(BUILD)/global_place/$(TOP).def: $(BUILD)/global_place/inputs.sha
+	$(call RUN_STAGE,global_place)
+
+# Detailed placement and repair, then the figures of each mode
+$(BUILD)/place/inputs.sha: $(BUILD)/global_place/$(TOP).def FORCE
+	@$(STAMP) $@ flow/config.tcl flow/common.tcl flow/place.tcl flow/report.tcl constraints/$(TOP)_func.sdc \
+		constraints/$(TOP)_shift.sdc $(BUILD)/global_place/$(TOP).odb
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha
 	$(call RUN_STAGE,place)
 	$(call RUN_REPORT,func)
@@ -60,15 +68,20 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha
 picture: $(BUILD)/place/$(TOP).def
 	$(RUN_PICTURE)
 
-# Checks of CI: the placed design against the floorplan and scan targets, and the
-# withdrawn macro nowhere in the build. The place stage itself stops on unconstrained
-# endpoints, SDC queries that match nothing, illegal placement and cut-off supplies.
-flow-check: $(BUILD)/place/$(TOP).def
+# Checks of CI on the flow through global placement: the placed design against the
+# floorplan and scan targets, the withdrawn macro nowhere in the build, and the
+# equivalence of that stage's netlist with the RTL. The stages themselves stop on SDC
+# queries that match nothing, illegal macros, cut-off supplies and unconstrained endpoints.
+CHECK_STAGE ?= global_place
+flow-check: $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 	@mkdir -p $(BUILD)/checks
-	python3 checks/no_withdrawn_macro.py $(BUILD)/tech/macros.txt $(BUILD)/synth/$(TOP).v $(BUILD)/place/$(TOP).def
+	python3 checks/no_withdrawn_macro.py $(BUILD)/tech/macros.txt $(BUILD)/synth/$(TOP).v $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 	@$(RUN_TARGET_CHECK)
 
-eqcheck: $(BUILD)/place/$(TOP).def
+eqcheck: $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 	@$(RUN_EQCHECK)
+
+ci:
+	bash checks/ci.sh
 
 FORCE:

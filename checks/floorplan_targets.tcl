@@ -1,7 +1,7 @@
 # Holds the placed design and the flow's settings to the floorplan and scan targets.
 #
 # openroad -exit checks/floorplan_targets.tcl, with FLOW_BUILD and FLOW_TOP set. It reads
-# the placed DEF (or TARGET_DEF), the floorplan figures and the scan chain list. Every
+# the DEF of FLOW_STAGE (or TARGET_DEF), the floorplan figures and the scan chain list. Every
 # finding prints a FAIL line and the script exits 1. To see it fail, point TARGET_DEF at a
 # copy of the placed DEF with two north pins swapped or a macro turned to R0.
 
@@ -9,8 +9,9 @@ source [file join [file dirname [info script]] .. flow config.tcl]
 
 set build $::env(FLOW_BUILD)
 set top $::env(FLOW_TOP)
-set def [expr {[info exists ::env(TARGET_DEF)] ? $::env(TARGET_DEF) : "$build/place/$top.def"}]
-set chain_file [expr {[info exists ::env(TARGET_CHAINS)] ? $::env(TARGET_CHAINS) : "$build/place/scan_chains.tsv"}]
+set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "place"}]
+set def [expr {[info exists ::env(TARGET_DEF)] ? $::env(TARGET_DEF) : "$build/$stage/$top.def"}]
+set chain_file $build/global_place/scan_chains.tsv
 set platform $::env(FLOW_HOME)/platforms/asap7
 set failures 0
 

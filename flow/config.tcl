@@ -10,6 +10,12 @@ set macro_halo_rows 2
 set channel_density 60
 set least_channel 14.0
 
+# Placement
+# Repair may not pick the cells that the platform bars for pin access, nor flops
+# without a scan twin, scan flops or clock gates of its own.
+set dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*}
+set placement_density 0.6
+
 # Scan
 # Synchronizer first stages see rst_n unclocked and stay off the chains.
 set sync_first_stage {*u_sync*stage1*}

@@ -108,7 +108,9 @@ set bank_pitch [expr {$core_width / 4}]
 set channel [expr {$bank_pitch - 2 * $ram_width}]
 set ram_bottom [expr {$core_bottom + $south_strip}]
 set ram_top [expr {$ram_bottom + $ram_height}]
-proc snap {value step} { expr {round($value / $step) * $step} }
+# Macro corners on the site grid of the core, so that the rows cut cleanly around them
+proc snap_x {value} { expr {$::core_left + round(($value - $::core_left) / $::site_width) * $::site_width} }
+proc snap_y {value} { expr {$::core_bottom + round(($value - $::core_bottom) / $::row_height) * $::row_height} }
 for {set bank 0} {$bank < 4} {incr bank} {
     set lo [find_insts fakeram_256x64 u_fifo "g_bank\[$bank\]" u_ram_lo]
     set hi [find_insts fakeram_256x64 u_fifo "g_bank\[$bank\]" u_ram_hi]
@@ -117,10 +119,10 @@ for {set bank 0} {$bank < 4} {incr bank} {
     }
     set left [expr {$core_left + $bank * $bank_pitch}]
     # The low half is mirrored so that its pins, on the macro's west edge, face east into the channel.
-    place_macro -macro_name [[lindex $lo 0] getName] -orientation MY \
-        -location [list [snap $left $site_width] [snap $ram_bottom $row_height]]
-    place_macro -macro_name [[lindex $hi 0] getName] -orientation R0 \
-        -location [list [snap [expr {$left + $ram_width + $channel}] $site_width] [snap $ram_bottom $row_height]]
+    place_macro -macro_name [[lindex $lo 0] getName] -orientation MY -exact \
+        -location [list [snap_x $left] [snap_y $ram_bottom]]
+    place_macro -macro_name [[lindex $hi 0] getName] -orientation R0 -exact \
+        -location [list [snap_x [expr {$left + $ram_width + $channel}]] [snap_y $ram_bottom]]
 }
 
 # Line buffer at the west edge, pins east towards the engine
@@ -135,15 +137,36 @@ set line_master [[lindex $line_buffer 0] getMaster]
 set line_height [um [$line_master getHeight]]
 set line_width [um [$line_master getWidth]]
 set line_bottom [expr {($engine_bottom + $engine_top - $line_height) / 2}]
-place_macro -macro_name [[lindex $line_buffer 0] getName] -orientation MY \
-    -location [list $core_left [snap $line_bottom $row_height]]
+place_macro -macro_name [[lindex $line_buffer 0] getName] -orientation MY -exact \
+    -location [list $core_left [snap_y $line_bottom]]
 
 foreach inst $macros {
     $inst setPlacementStatus FIRM
 }
-set unplaced [lmap inst $macros { expr {[$inst isPlaced] ? [continue] : [$inst getName]} }]
-if {[llength $unplaced]} {
-    fail "floorplan: macros left unplaced: $unplaced"
+
+# A macro that is unplaced, leaves the core, overlaps another or is off the site grid stops the flow.
+set core_box [$block getCoreArea]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+        fail "floorplan: macro $name is not placed"
+    }
+    if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+        [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+        fail "floorplan: macro $name leaves the core"
+    }
+    if {([$box xMin] - [$core_box xMin]) % [$site getWidth] || ([$box yMin] - [$core_box yMin]) % [$site getHeight]} {
+        fail "floorplan: macro $name is off the site grid"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            fail "floorplan: macro $name overlaps [$other getName]"
+        }
+    }
 }
 
 # Rows and taps

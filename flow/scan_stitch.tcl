@@ -94,7 +94,8 @@ foreach clock [lsort -unique $chain_clocks] {
 }
 
 # Stitch
-set report [open $build/place/scan_chains.tsv w]
+file mkdir $build/global_place
+set report [open $build/global_place/scan_chains.tsv w]
 puts $report "chain\tposition\tclock\tinstance"
 for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     set members [dict get $chains $chain]
