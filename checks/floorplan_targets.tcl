@@ -285,5 +285,30 @@ set stray [lmap name $plain_flops { expr {[string match $sync_first_stage $name]
 check {![llength $stray] && [llength $plain_flops]} \
     "only the [llength $plain_flops] synchronizer first stages stay plain flops ([llength $stray] others)"
 
+# scan_en reaches the SE pins through buffers that drive nothing else
+set scan_pins 0
+set shared 0
+set widest 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    set widest [expr {max($widest, [llength $loads])}]
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        } elseif {$pin eq "SE"} {
+            incr scan_pins
+        } else {
+            incr shared
+        }
+    }
+}
+check {$scan_pins > 0 && $shared == 0 && $widest <= 128} \
+    "scan_en tree: $scan_pins SE pins, at most $widest loads a net, $shared other pins"
+
 puts "[expr {$failures ? "FAIL" : "ok  "}] targets: $failures failures"
 exit [expr {$failures ? 1 : 0}]
