@@ -1,0 +1,170 @@
+Bin FIFO, debinarizer and output ports
+======================================
+
+The bin FIFO takes the engine's records, the debinarizer turns them back into syntax values and coefficient levels, and two port units put the words on the north pins.
+This page describes how the three are built, for a colleague who reads or changes their RTL.
+
+Bin FIFO
+--------
+
+The packer (``cabac_bin_fifo_packer``) appends up to four records a cycle to a partial word of eight slots.
+A word closes when its eighth slot fills, right after a marker or an end record, and in a cycle in which the engine hands no record although it could.
+Unused slots hold padding records (code 0xFF), so every closed word is whole.
+A cycle can close two words (the partial word fills up, then a marker follows among the same records), which is why there are two word buffers.
+``rec_ready`` is a register: it is high for the next cycle only if both buffers will be free, or one will and the partial word holds at most three records, so the engine never waits on a combinational answer.
+
+Closed words wait in the buffer chosen by bit 0 of their word address.
+The head buffer is written to bank ``address mod 4`` at row ``address div 4`` whenever no read uses that bank in the same cycle, so a read always wins and the write waits a cycle.
+A read is registered on the same edges whether it comes from a bank or from a buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered
+   * - 0
+     - ``fifo_rd_req`` in the debinarizer
+   * - 1
+     - bank address and chip enable at both macros of the bank, or the choice of the word buffer
+   * - 2
+     - the bank's word after the 4:1 mux, or the buffer's word, in the read register (``rd_valid``)
+   * - 3
+     - the word in one of the debinarizer's input registers
+
+A word counts as available from the edge at which it closes, so a request can reach a word that is still in its buffer.
+The FIFO then takes it from the buffer (the bypass) and never writes it to a bank.
+``rd_available`` is formed from two registered counts and the request of the current cycle, so the debinarizer can request in consecutive cycles without taking a word twice.
+A flush (``spec_replay``) or a start clears the packer, both buffers, the addresses and the read pipeline at the next edge, so a read requested in the flush cycle or before it never reaches the read register.
+
+The read register and each word buffer load through a clock gate, because they load at most once in several cycles.
+
+Debinarizer
+-----------
+
+Words land in a queue of three input registers, and requests are made only while the queue and the reads in flight hold fewer than three words.
+The parser looks at a window of two words and, in each cycle, does one of these, in order of priority:
+
+#. hands a run of up to ``LANES`` coefficient records to the lanes;
+#. closes the open coefficient group when a record that is not a coefficient record arrives (the group start record closes the old group and opens the new one in the same cycle);
+#. writes a pending SAO, CU, PU, MVD or TU word;
+#. takes one syntax record.
+
+The CU, PU, MVD and TU words are written when the first record that does not belong to them arrives, because only then is their syntax complete (a skipped CU with ``MaxNumMergeCand`` of 1 has no PU record at all).
+The CTU, intra PU and end words are written by their own records.
+Padding records and the records that carry nothing needed here (last position, ``coded_sub_block_flag``) pass through the lanes with no effect.
+
+Each lane decodes the position that the tag gives, so significance, greater-than-one, greater-than-two and sign flags from any lanes merge in one cycle.
+``coeff_abs_level_remaining`` bins are decoded as a string of ``q`` ones, a zero and an ``s``-bit suffix.
+The tagged last bin gives ``s``, and from it the Rice parameter that the standard's rule chose, ``r = s`` for ``q < 4`` and ``r = s - q + 3`` otherwise, so the value needs no chain through earlier elements of the group:
+
+* ``q`` below 4: ``(q << s) + suffix``
+* ``q`` of 4 or more: ``(1 << s) + (2 << r) + suffix``
+
+For example ``1110 1`` with ``s = 1`` gives 7, and ``11110 01`` (``q = 4``, ``s = 2``, ``r = 1``) gives 9.
+A run of lane records ends after the first element end, so one value is written a cycle.
+When the group closes, the levels are ``1 + greater1 + greater2 + remaining`` at each significant position, and the one significant coefficient without a sign record takes the sign from the parity of the group's sum.
+Only a group with a significant coefficient sends its header and coefficient word.
+
+Intra luma modes are derived in ``cabac_debin_intra`` in two cycles, during which the parser holds.
+It keeps, for each 4-sample row and column of the CTB, the mode of the last block decoded over it, which in z-order are the left and above neighbours.
+At column 0 the left line still holds the left CTB's right column, which is used when the CTB address minus 1 is at least ``SLICE_ADDR``.
+Above the CTB's first row, unavailable neighbours and inter CUs count as DC.
+The lines keep their contents over a start, because a dependent slice segment continues the CTB row of the previous segment.
+
+A marker is compared with the scan of the true mode (the partition of the current TU for luma, ``IntraPredModeC`` for chroma).
+The result is registered as ``spec_release`` or ``spec_replay`` with ``spec_true_scan``.
+While ``spec_replay`` is high the parser holds, and at the next edge the window, the queue and the count of reads in flight are cleared.
+
+Other derived values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Derivation
+   * - CTU column and row
+     - ``FIRST_CTU`` divided by the picture width in CTBs (16 cycles after the start), then counted
+   * - TU size
+     - the last coded ``split_transform_flag`` before the TU (its context gives the size), else the largest block at the TU's position within the CU, then the inferred splits (above the largest TB, NxN intra and the inter split)
+   * - ``CuQpDeltaVal``
+     - cleared at each CTU and at a CU on a quantization group corner
+   * - chroma group position
+     - the luma TU position halved and aligned to the chroma TU size
+
+Output ports
+------------
+
+Each port has an output register at the pins and a skid buffer.
+The ready pin only selects between two next values that are already formed from registers, so it reaches the load enables through the buffer tree alone.
+The word accepted in the cycle in which ready drops goes to the skid buffer, and the debinarizer's ready is the skid buffer's empty flag.
+The syntax port offers a pending abort word ahead of the debinarizer's words, and pulses ``end_word_sent`` in the cycle after an end word transfers.
+A pending abort is set by ``abort_request`` in any cycle and cleared by ``rst`` only in a cycle without ``abort_request``, so a request raised in the last cycle of a core reset, or later, still sends the word.
+
+Results
+-------
+
+The unit testbenches feed the model's record streams (``records.hex`` of each case) through the FIFO, the debinarizer and both ports, and compare every word with ``syn.hex`` and ``coef.hex``.
+They also inject mispredicted markers followed by wrong-path records, and drop ready at random.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - All eight cases, ``LANES`` 4, 8 and 16, two-state simulation
+     - every word matches
+   * - Cases with 20 to 30% of markers mispredicted and ready high 70% of the time
+     - every word matches, one replay for each wrong marker
+   * - Four-state simulation (three cases, ``LANES`` 4 and 8)
+     - every word matches, no control output unknown after reset
+   * - Longest FIFO read
+     - 3 cycles
+
+Records a cycle that the debinarizer takes when the engine hands four records whenever ``rec_ready`` allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - workload case
+     - intra case
+   * - 4
+     - 1.88
+     - 1.56
+   * - 8
+     - 2.20
+     - 1.76
+   * - 16
+     - 2.24
+     - 1.79
+
+Cells of the debinarizer after synthesis at SS on LVT, without scan, at 1.25 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Timing
+   * - 4
+     - 10,430
+     - 1,993
+     - met
+   * - 8
+     - 12,284
+     - 1,993
+     - met
+   * - 16
+     - 15,279
+     - 1,993
+     - missed by 81 ps
+
+The FIFO synthesizes to 2,718 cells with 560 registers and the eight macros, and the coefficient port to 1,296 cells.
+These figures come from synthesis alone and are estimates until placement.
+
+Limits
+------
+
+* PCM, the range-extension and screen-content elements (contexts 157 to 185) and ``end_of_subset_one_bit`` records are taken and ignored.
+* The path from the window position through the lanes to the remaining-level registers sets the clock at ``LANES`` 16.
