@@ -33,6 +33,17 @@ if os.path.exists(os.path.join(inputs, "stages")):
     shutil.rmtree(os.path.join(inputs, "stages"))
 shutil.copytree(stages, os.path.join(inputs, "stages"))
 
+# Where the reference holds values that the RTL leaves open (x, undriven nets, full or
+# parallel cases), gatesyn ref's findings name them, and the netlist may take any value there.
+open_kinds = {"x", "undriven", "full_case", "parallel_case"}
+golden_x = "free"
+findings = reference.rsplit(".", 1)[0] + ".findings"
+if os.path.exists(findings):
+    with open(findings) as handle:
+        if any(line.split()[:1] and line.split()[0] in open_kinds for line in handle):
+            golden_x = "dont_care"
+
+
 def quoted(items):
     return "[" + ", ".join("'%s'" % item for item in items) + "]"
 
@@ -43,7 +54,7 @@ verilog_design1_top: 'cabac_dec'
 verilog_design2_top: 'cabac_dec'
 liberty_files: {quoted(libs)}
 mode: replace
-golden_x: free
+golden_x: {golden_x}
 coarse_cells: true
 clock: ['core_clk', 'cfg_clk']
 control_rule: off
