@@ -38,7 +38,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 
 # Floorplan with the flops swapped for scan flops
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
-	@$(STAMP) $@ flow/config.tcl flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/$(TOP)_func.sdc \
+	@$(STAMP) $@ flow/config.tcl $(wildcard flow/outline.tcl) flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl constraints/$(TOP)_func.sdc \
 		$(BUILD)/synth/$(TOP).v $(BUILD)/tech/macro_lefs.txt $(BUILD)/tech/macro_libs.txt
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	$(call RUN_STAGE,floorplan)
