@@ -4,6 +4,8 @@ TOP := cabac_dec
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
 THREADS ?= $(or $(NUM_THREADS),8)
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 SYNTH_SLVT ?= 1
 
