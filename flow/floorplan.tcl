@@ -282,6 +282,6 @@ puts $outline "engine_region_um [format {%.2f %.2f %.2f %.2f} $region_left $engi
 puts $outline "synthesis_utilization_pct [format %.2f [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]"
 puts $outline "scan_utilization_pct [format %.2f [expr {100 * $placed_area / $core_area}]]"
 close $outline
-puts [exec cat $build/floorplan/outline.txt]
+puts [join [lines $build/floorplan/outline.txt] "\n"]
 
 save_stage floorplan
