@@ -23,7 +23,7 @@ synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 global_place: $(BUILD)/global_place/$(TOP).def
-place: $(BUILD)/place/$(TOP).def
+place: $(BUILD)/place/$(TOP).def $(BUILD)/place/figures_func.txt $(BUILD)/place/figures_shift.txt
 
 # Technology set-up
 $(BUILD)/tech/inputs.sha: FORCE
@@ -58,14 +58,18 @@ $(BUILD)/global_place/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
 $(BUILD)/global_place/$(TOP).def: $(BUILD)/global_place/inputs.sha
 	$(call RUN_STAGE,global_place)
 
-# Detailed placement and repair, then the figures of each mode
+# Detailed placement and repair
 $(BUILD)/place/inputs.sha: $(BUILD)/global_place/$(TOP).def FORCE
-	@$(STAMP) $@ flow/config.tcl flow/common.tcl flow/place.tcl flow/report.tcl constraints/$(TOP)_func.sdc \
-		constraints/$(TOP)_shift.sdc $(BUILD)/global_place/$(TOP).odb
+	@$(STAMP) $@ flow/config.tcl flow/common.tcl flow/place.tcl constraints/$(TOP)_func.sdc \
+		$(BUILD)/global_place/$(TOP).odb
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha
 	$(call RUN_STAGE,place)
-	$(call RUN_REPORT,func)
-	$(call RUN_REPORT,shift)
+
+# Figures of each mode
+$(BUILD)/place/report_%.sha: $(BUILD)/place/$(TOP).def FORCE
+	@$(STAMP) $@ flow/config.tcl flow/common.tcl flow/report.tcl constraints/$(TOP)_$*.sdc $(BUILD)/place/$(TOP).odb
+$(BUILD)/place/figures_%.txt: $(BUILD)/place/report_%.sha
+	$(call RUN_REPORT,$*)
 
 picture: $(BUILD)/place/$(TOP).def
 	$(RUN_PICTURE)
@@ -86,4 +90,5 @@ eqcheck: $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 ci:
 	bash checks/ci.sh
 
+.PRECIOUS: $(BUILD)/place/report_%.sha
 FORCE:

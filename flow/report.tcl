@@ -62,6 +62,18 @@ if {$mode eq "func"} {
     regexp {(\d+)% utilization} $utilization -> percent
     figure utilization_pct $percent
 
+    # Static drop on each rail at SS, fed at the M9 straps, with inputs toggling at 0.2 a
+    # cycle. Sign-off judges it again at the workload's own activity with the macros' power.
+    set_power_activity -input -activity 0.2
+    report_power -corner ss > $build/place/power.rpt
+    foreach net {VDD VSS} {
+        with_output_to_variable drop {analyze_power_grid -net $net -corner ss -source_type STRAPS}
+        if {![regexp {Percentage drop\s*:\s*([0-9.]+)} $drop -> percent]} {
+            fail "report: no drop figure for $net"
+        }
+        figure ir_drop_${net}_pct $percent
+    }
+
     with_output_to_variable route {global_route -allow_congestion -verbose -congestion_report_file $build/place/congestion.rpt}
     set channel [open $build/place/global_route.txt w]
     puts $channel $route
