@@ -51,19 +51,45 @@ proc read_rc {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# A query in the SDC that matches nothing stops the stage, so that a constraint
-# can't silently drop out when the RTL renames a port or an instance.
+# A query in the SDC that matches nothing, or a pattern in it that matches nothing, stops
+# the stage, so that a constraint can't silently drop out when the RTL renames a port or
+# an instance. OpenSTA itself only warns.
+proc strict_query {query args} {
+    set found [::loose_$query {*}$args]
+    if {"-quiet" in $args} {
+        return $found
+    }
+    if {![llength $found]} {
+        error "constraints: $query $args matches nothing"
+    }
+    if {"-of_objects" in $args} {
+        return $found
+    }
+    set flags {}
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word eq "-filter"} {
+            lappend flags $word [lindex $args [incr index]]
+        } elseif {[string match -* $word]} {
+            lappend flags $word
+        } else {
+            lappend patterns {*}$word
+        }
+    }
+    foreach pattern $patterns {
+        if {![llength [::loose_$query -quiet {*}$flags $pattern]]} {
+            error "constraints: $query $pattern matches nothing"
+        }
+    }
+    return $found
+}
+
 proc read_constraints {sdc} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
         rename ::$query ::loose_$query
-        proc ::$query {args} [string map [list QUERY $query] {
-            set found [::loose_QUERY {*}$args]
-            if {![llength $found] && "-quiet" ni $args} {
-                error "constraints: QUERY $args matches nothing"
-            }
-            return $found
-        }]
+        interp alias {} ::$query {} strict_query $query
     }
     set failed [catch {read_sdc $sdc} message]
     foreach query $queries {
