@@ -152,7 +152,7 @@ Cells of the debinarizer after synthesis at SS on LVT, without scan, at 1.25 ns:
      - 1,993
      - met
    * - 8
-     - 12,284
+     - 12,454
      - 1,993
      - met
    * - 16
