@@ -105,7 +105,7 @@ foreach inst $line_buffer {
         "line buffer at the west edge, pins east ([$inst getOrient])"
 }
 
-# Keep-outs: no row comes within the halo of a macro, and each channel has its partial blockage
+# Keep-outs: no row comes within the halo of a macro
 set row_height 0.27
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -123,14 +123,6 @@ foreach inst [$block getInsts] {
     }
     check {$intruders == 0} "no row inside the halo of [plain [$inst getName]]"
 }
-set channel_blockages 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] == $channel_density} {
-        incr channel_blockages
-    }
-}
-check {$channel_blockages == 4} "$channel_blockages channel blockages at $channel_density%"
-
 # Pins
 proc bus {name width} {
     lmap index [lsort -integer [lsearch -all [lrepeat $width x] x]] { set _ "$name\[$index\]" }

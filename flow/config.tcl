@@ -7,7 +7,6 @@ set core_margin 1.08
 set tap_distance 25
 set macro_halo_x 1.08
 set macro_halo_rows 2
-set channel_density 60
 set least_channel 14.0
 
 # Placement

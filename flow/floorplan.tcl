@@ -169,24 +169,14 @@ foreach inst $macros {
     }
 }
 
-# Rows and taps
-# Rows stop a site row short of each macro so that the macro pins stay reachable.
+# Rows, taps and keep-outs
+# Rows stop a halo short of each macro, which keeps cells off the macro pins. The channels
+# stay open: a partial blockage there kept the global placer out of them altogether, and
+# the bank muxes belong next to the pins.
 set halo_x $macro_halo_x
 set halo_y [expr {$macro_halo_rows * $row_height}]
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo_x -halo_width_y $halo_y
-
-# Keep-outs
-# The cut rows keep cells a halo away from every macro. Each channel holds cells at 60%
-# at most, to leave room for the 148 macro inputs and 128 outputs that meet there; the
-# blockage stops short of the row ends, where the end caps stand.
-set endcap_room 0.54
-for {set bank 0} {$bank < 4} {incr bank} {
-    set left [expr {$core_left + $bank * $bank_pitch + $ram_width + $halo_x + $endcap_room}]
-    set right [expr {$core_left + $bank * $bank_pitch + $ram_width + $channel - $halo_x - $endcap_room}]
-    set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $ram_bottom] [dbu $right] [dbu $ram_top]]
-    $blockage setMaxDensity $channel_density
-}
 
 # Pins
 # North, west to east: bitstream in, syntax out, coefficient out, each LSB first with valid and ready after it.
