@@ -1,0 +1,203 @@
+Verification of cabac_dec
+=========================
+
+The top-level testbench (``tb/cabac_dec_tb.sv``) drives ``cabac_dec`` through its ports only and checks it against the interface page and the reference model.
+It reads a case from ``tests/cases``, programs each substream over AXI4-Lite, sends the substream words on ``bs_``, and compares every word that leaves on ``syn_`` and ``coef_`` with the model's files, in order, each channel on its own.
+It was written from the interface page without reading the RTL, so it makes no assumption that the page does not state.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - File
+     - Function
+   * - ``cabac_dec_tb``
+     - ``tb/cabac_dec_tb.sv``
+     - clocks, reset, case loading, the runs, checks of registers, counters and reset behaviour, the verdict
+   * - ``cabac_tb_axi_master``
+     - ``tb/cabac_tb_axi_master.sv``
+     - AXI4-Lite reads and writes with AW and W together, address first or data first with gaps, and a protocol monitor
+   * - ``cabac_tb_stream_source``
+     - ``tb/cabac_tb_stream_source.sv``
+     - offers the words of one substream with optional gaps, and flags any word taken beyond the substream
+   * - ``cabac_tb_sink``
+     - ``tb/cabac_tb_sink.sv``
+     - takes ``syn_`` or ``coef_`` words under a ready pattern and compares each with the expected word
+   * - ``cabac_tb_pattern``
+     - ``tb/cabac_tb_pattern.sv``
+     - ready and offer patterns: high, low, random, single-cycle drops, bursts of 1 to 32 cycles, a mix that changes every 64 to 575 cycles, and low until a valid has waited a given time
+
+Both clocks come from one loop, so ``cfg_clk`` rises on every other rising edge of ``core_clk``.
+The core period is the run's ``+period_ns`` and ``cfg_clk`` has twice that.
+The bench changes its inputs at the falling edge of ``core_clk`` and samples the block's outputs a quarter cycle before the next rising edge, so no input changes on an edge and the result is the same in a two-state and a four-state simulator and on a netlist without delays.
+AXI inputs change only at falling edges that precede a ``cfg_clk`` edge.
+
+Every run starts with ``rst_n`` low for 16 ``core_clk`` cycles.
+Outputs are judged only once the reset has acted (three edges of each domain's clock after ``rst_n`` falls), because a netlist starts from a random state.
+
+Checks in every run
+-------------------
+
+* Each syntax and coefficient word equals the next expected word of its channel. A mismatch prints the channel, the index, the expected and the received word.
+* No word arrives beyond the current substream's count, and at ``DONE`` both channels have sent exactly the substream's words and the source has delivered exactly its stream words. A stream word taken beyond ``ceil(SUBSTREAM_BYTES / 16)`` is an error.
+* Output handshakes: valid and data hold until the transfer, and neither valid nor data is unknown after reset.
+* AXI handshakes: ``s_axi_awready`` and ``s_axi_wready`` stay low after their own transfer until the response is accepted, a response holds while its ready is low, no response comes without a request, every response is OKAY, and no ready or valid is unknown after reset.
+* After each write of the parameter registers, each register reads back the written value in its implemented bits.
+* ``STATUS`` shows ``BUSY`` set and ``DONE`` clear on the first read after a start, and exactly ``DONE`` once the substream has ended.
+* ``PERF_BINS`` grows by the substream's bin count from job.hex, ``PERF_CYCLES`` grows, and ``PERF_REPLAYS`` grows by the case's replay count over the case.
+* At the end of the run, ``PERF_MAX_FIFO_READ`` lies between 1 and 3 once bins have been decoded, ``PERF_MAX_REPLAY`` between 1 and 4 once a replay has been counted, and 0 when none has.
+* A run that makes no transfer for 20,000 cycles while waiting for ``DONE`` fails as hung, and a watchdog ends every run after 4,000,000 ``core_clk`` cycles.
+
+A run passes only if its last line is ``BENCH PASS``.
+Otherwise it prints ``BENCH FAIL`` with the number of errors and the first of them, each error having been printed with its cycle as it happened.
+The run stops at the twentieth error.
+
+Runs
+----
+
+The case of a run can be replaced with ``+case=NAME``.
+Seeds drive every random pattern through the bench's own generator, so a run repeats exactly in any simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Case
+     - Review finding
+     - What it does and checks
+   * - ``+test=workload``
+     - ``workload``
+     - DR8
+     - Ready held high on both outputs, stream words without gaps, the substream started as soon as it is programmed. Measures the bin rate from the first stream word to the last output word of each substream and prints it with the stall and replay counts.
+   * - ``+test=intra +seed=1``
+     - ``intra``
+     - DR1
+     - Mixed random, single-drop and bursty ready on both outputs and on both AXI response channels, gaps on the stream, random AW and W order and ``WSTRB``.
+   * - ``+test=mispredict +seed=2``
+     - ``mispredict``
+     - DR2, DR4, DR7
+     - The case three times. The first two passes use steady traffic and take the first stream word of every substream on edges of opposite parity, so the decode, and with it every replay, falls on the other phase of ``cfg_clk`` in the second pass, and the counters must agree with the model both times. The third pass uses random traffic and, with the last end word held on ``syn_data``, writes a start that must be refused with ``START_REFUSED`` while the substream completes.
+   * - ``+test=ctb +seed=3``
+     - ``ctb32``, ``ctb16``
+     - DR3
+     - Both line-buffer cases in turn, with random traffic.
+   * - ``+test=dependent +seed=4``
+     - ``dependent``
+     - DR5
+     - A dependent segment started with ``CTRL`` 3 in the middle of a row, random traffic.
+   * - ``+test=features +seed=5``
+     - ``features``
+     - DR1
+     - SAO, transquant bypass, transform skip, sign hiding and the other coded features, random traffic.
+   * - ``+test=pin_reset +seed=6``
+     - ``small``
+     - DR6
+     - See below.
+   * - ``+test=core_reset +seed=7``
+     - ``small``
+     - DR6
+     - See below.
+   * - ``+test=regs +seed=8``
+     - ``small``
+     - DR1, DR4
+     - See below.
+   * - ``+test=fifo_full +seed=9``
+     - ``workload``
+     - DR1
+     - Both readies held low from the start until no stream word has been taken for 2,000 cycles, so the bin FIFO and everything before it fill. ``PERF_STALLS`` must have grown by at least 1,000. The outputs then drain in bursts and the rest of the case runs with random traffic.
+
+Reset runs
+~~~~~~~~~~
+
+Both reset runs start the first substream of ``small`` with ``coef_ready`` held low and ``bs_valid`` held high, wait until a group header has been taken on ``syn_data`` while its coefficient word waits on ``coef_data``, and hold ``syn_ready`` low for a few cycles so that nothing moves.
+
+In ``pin_reset``, ``rst_n`` falls on an edge that is also a ``cfg_clk`` edge and stays low for 16 cycles, with both readies high.
+From the third edge of each clock on, ``bs_ready``, ``syn_valid`` and ``coef_valid`` must be low, and the AXI ready and valid outputs must be low until the second ``cfg_clk`` edge after ``rst_n`` rises.
+In the first ``cfg_clk`` cycle out of reset the bench offers a read of ``FIRST_CTU`` and a write of ``SLICE_ADDR`` together, which must both be accepted at the third ``cfg_clk`` edge after ``rst_n`` rises, and the read must return the reset value.
+The stream word stays offered and both readies stay high.
+Until the next start, ``bs_ready``, ``syn_valid`` and ``coef_valid`` must stay low (no abort word after a pin reset).
+Every register from 0x000 to 0x05C must then read the value it had after the run's first reset, apart from the register just written, and all counters must read 0.
+
+In ``core_reset``, the bench writes ``CTRL.CORE_RESET`` alone.
+From the third ``core_clk`` edge after the write is accepted, ``bs_ready`` and ``coef_valid`` must be low until the next start and ``syn_valid`` for the 8 reset cycles.
+Both readies are high from that edge on.
+The next syntax word must be the abort word, and nothing else may leave before the next start.
+A read of ``STATUS`` and a write of ``SLICE_ADDR`` together right after the write, and further reads, show that the register port works through the reset, and once it is over ``BUSY`` and ``CORE_IN_RESET`` must be clear.
+The parameter registers must keep their values, and the counters must not have fallen.
+
+Both runs then drop the stream word, as the host must, and decode the whole case again from its start, compared word for word.
+
+Register run
+~~~~~~~~~~~~
+
+``regs`` checks:
+
+* ``ID``, ``CTRL`` reading 0, ``STATUS`` and all counters after reset, and 0 from nine unmapped addresses.
+* Each parameter register written and read back with AW and W together, address first and data first, with gaps up to six cycles.
+* ``WSTRB`` of 0000 and 0001 still writes the whole register.
+* Writes to ``ID``, counters, ``STATUS`` bits that are not W1C, and unmapped addresses change nothing.
+* A read and a write of each parameter register accepted at the same edge: the read returns the old value.
+* ``s_axi_bready`` and ``s_axi_rready`` held low for 20 cycles of valid, tied high, and dropping for single cycles.
+* While busy (the substream started with its stream words held back): each parameter write is refused and sets ``WRITE_REFUSED``, a write of 0 to ``STATUS`` leaves it set, a write of 1 clears it. A start sets ``START_REFUSED``, cleared the same way.
+* A start with the end word held on ``syn_data`` is refused, and the substream then completes.
+* ``START`` with ``CORE_RESET`` in one write: ``START_REFUSED`` set, ``BUSY`` clear, an abort word, no stream word taken, parameters kept.
+* The whole case with random traffic.
+
+Figures
+-------
+
+Every run prints ``FIGURE fifo_read_cycles`` and ``FIGURE replay_cycles`` from ``PERF_MAX_FIFO_READ`` and ``PERF_MAX_REPLAY`` at its end.
+``replay_cycles`` is 0 in a run without a replay since the last pin reset.
+Sign-off takes ``bench_max_fifo_read_cycles`` and ``bench_max_replay_cycles`` over all runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``bin_rate``
+     - ``workload``
+     - bins of the case over the ``core_clk`` cycles from each substream's first stream word to its last output word, summed over substreams
+   * - ``workload_cycles``
+     - ``workload``
+     - those cycles
+   * - ``stall_cycles``, ``replays``
+     - ``workload``
+     - growth of ``PERF_STALLS`` and ``PERF_REPLAYS`` over the case
+   * - ``fifo_read_cycles``
+     - every run
+     - ``PERF_MAX_FIFO_READ`` at the end
+   * - ``replay_cycles``
+     - every run
+     - ``PERF_MAX_REPLAY`` at the end
+
+Running it
+----------
+
+Sign-off builds the bench in Verilator and runs it once for each plusargs entry of ``design.json`` with ``+period_ns=1.25`` added.
+By hand, from the project's root, with the files of ``design.json`` (RTL, then the bench's) and the clock gate model ``sim/ICGx1_ASAP7_75t_L.sv`` in ``build/tb/files.f``:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
+       --top-module cabac_dec_tb --Mdir build/tb/obj -o bench -f build/tb/files.f
+   build/tb/obj/bench +test=mispredict +seed=2 +period_ns=1.25
+
+The four-state simulator takes the same list and plusargs and is used for the X checks.
+
+What is not covered
+-------------------
+
+* The STATUS case where a write of 1 to ``START_REFUSED`` or ``WRITE_REFUSED`` meets the cycle in which the flag is set again cannot be made at the ports, because both the setting and the clearing come from writes on the one AXI port.
+* FIFO read and write on one bank in one cycle are not visible at the ports. The bench sees them only through the output words and the FIFO read figure.
+* The ready-to-enable timing of DR1 and the IR drop of DR9 are sign-off checks, not bench checks.
+* The reset values of the parameter registers are not given by the interface page, so the pin reset run compares them with the values read after the run's first reset, not with fixed numbers.
+* The bench does not check the exact cycle on which ``bs_ready`` rises after a start, nor the exact cycle of the abort word, because the interface page gives no bound. It checks only that the abort word arrives within 64 cycles of the core reset.
+* Scan shift is not exercised (``scan_en`` is held at 0).
+* A start in the cycles while ``CORE_IN_RESET`` is high is not tried, because the bench cannot hit that window reliably from the AXI port. ``START`` and ``CORE_RESET`` in one write covers the refusal.
+
+Open items stand in ``tb/pending`` with the failing run, the expected and the received value.
