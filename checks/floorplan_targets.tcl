@@ -1,9 +1,7 @@
-# Holds the placed design and the flow's settings to the floorplan and scan targets.
+# Placed design and flow settings against the floorplan and scan targets
 #
-# openroad -exit checks/floorplan_targets.tcl, with FLOW_BUILD and FLOW_TOP set. It reads
-# the DEF of FLOW_STAGE (or TARGET_DEF), the floorplan figures and the scan chain list. Every
-# finding prints a FAIL line and the script exits 1. To see it fail, point TARGET_DEF at a
-# copy of the placed DEF with two north pins swapped or a macro turned to R0.
+# Each finding prints a FAIL line and the script exits 1. To see it fail, point
+# TARGET_DEF at a copy of the DEF with two north pins swapped.
 
 source [file join [file dirname [info script]] .. flow config.tcl]
 

@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-"""Fail if a macro list, netlist or DEF names the withdrawn SRAM shape.
+"""Fails if a macro list, netlist or DEF names the withdrawn SRAM shape.
 
 usage: no_withdrawn_macro.py FILE...
 
-A file that is missing or empty fails too, so the check can't pass on a stage that
-didn't run. To see it fail, run it on a copy of the macro list with fakeram_256x128
-appended (make flow-check-bad does that).
+A missing or empty file fails too. To see it fail, give it a copy of the macro list
+with fakeram_256x128 appended.
 """
 import sys
 

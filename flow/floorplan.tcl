@@ -1,4 +1,4 @@
-# Floorplan of cabac_dec: outline, macros, rows and taps, pins, engine region, scan flops
+# Floorplan of cabac_dec
 
 source [file dirname [info script]]/common.tcl
 

@@ -1,5 +1,4 @@
-# Power grid of cabac_dec: kit rails, a lower mesh on M5 to M7, and the block's
-# top grid on M8 and M9, whose M9 straps are the supply pins
+# Power grid of cabac_dec
 
 source [file dirname [info script]]/common.tcl
 
@@ -11,6 +10,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
+# The kit's rails, a lower mesh on M5 to M7, and the block's top grid on M8 and M9,
+# whose M9 straps are the supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

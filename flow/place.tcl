@@ -1,4 +1,4 @@
-# Detailed placement of cabac_dec with design and timing repair at SS
+# Detailed placement of cabac_dec, repaired at SS
 
 source [file dirname [info script]]/common.tcl
 

@@ -1,5 +1,4 @@
-# Placement figures of one mode (FLOW_MODE): slack at SS and FF, cells, utilization,
-# and for the functional mode a global route for the overflow
+# Placement figures of one mode (FLOW_MODE)
 
 source [file dirname [info script]]/common.tcl
 

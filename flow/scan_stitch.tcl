@@ -1,8 +1,4 @@
 # Scan chains stitched by location after global placement
-#
-# Chains 0 to 2 take the core_clk flops, chain 3 the cfg_clk flops. Each chain
-# runs in bands from the top of its area down, so that it ends near the scan pins
-# on the south edge.
 
 set band_height 10.8
 
@@ -69,7 +65,10 @@ foreach inst [$block getInsts] {
     dict lappend flops $port [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst]
 }
 
-# Areas: the core_clk flops are cut into as many vertical slices as they have chains
+# Areas
+# The core_clk flops are cut into as many vertical slices as they have chains. Each
+# chain then runs in bands from the top of its slice down, so that it ends near the
+# scan pins on the south edge.
 set chains {}
 foreach clock [lsort -unique $chain_clocks] {
     set members [lsort -real -index 0 [dict get $flops $clock]]

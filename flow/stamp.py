@@ -1,10 +1,7 @@
 #!/usr/bin/env python3
-"""Write the checksums of a stage's inputs to STAMP, touching it only when they change.
+"""Checksums of a stage's inputs, written to STAMP only when they change.
 
 usage: stamp.py STAMP [-s SETTING]... FILE...
-
-make runs this on every call, and the stage's target depends on STAMP, so a stage is
-redone when the content of its inputs or its settings changes and never for a date alone.
 """
 import hashlib
 import os
