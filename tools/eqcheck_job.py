@@ -1,11 +1,7 @@
 #!/usr/bin/env python3
-"""Prepare an eqcheck job proving the placed netlist equal to the RTL.
+"""eqcheck job for the placed netlist against the RTL.
 
 usage: eqcheck_job.py FOLDER NETLIST REFERENCE STAGES LIB...
-
-FOLDER must be a real path (eqcheck refuses links); its inputs go one folder below,
-in FOLDER/in. The scan outputs leave the copy of the netlist, as gatesyn ref leaves
-them out of the reference, and scan_en is held at 0 so the chains stay out of the proof.
 """
 import os
 import re
@@ -13,11 +9,13 @@ import shutil
 import sys
 
 folder, netlist, reference, stages, *libs = sys.argv[1:]
+# eqcheck refuses links and inputs in its working folder, so FOLDER is a real path and
+# the inputs go one folder below it.
 inputs = os.path.join(folder, "in")
 os.makedirs(inputs, exist_ok=True)
 
-# The netlist without its scan_out port: the port leaves the header and its
-# declaration becomes a wire, so the chain's last buffers drive nothing outside.
+# The netlist without its scan_out port, as gatesyn ref leaves it out of the reference:
+# the port leaves the header and its declaration becomes a wire.
 with open(netlist) as handle:
     text = handle.read()
 header_end = text.index(";")

@@ -1,7 +1,6 @@
-# Synthesis of cabac_dec with gatesyn
+# Synthesis of cabac_dec
 #
 # gatesyn tools/synth.tcl TOP RTL_LIST MACRO_LIBS SDC OUT_DIR THREADS [SLVT]
-# RTL_LIST and MACRO_LIBS are files with one path a line.
 
 lassign $argv top rtl_list macro_lib_list sdc out threads use_slvt
 
