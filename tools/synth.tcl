@@ -60,6 +60,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
 report_results > $out/results.txt
+report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage -flat > $out/cells.txt
 report_design_area > $out/area.txt
 write_register_record -flat $out/registers.tsv
