@@ -78,7 +78,7 @@ Ports
 
 A transfer happens on a rising clock edge at which valid and ready are both high.
 Valid never waits for ready, and data and valid hold until the transfer.
-Every data and valid input is registered at the pin, and every data, valid and ready output comes from a register.
+Every data and valid input is registered at the pin, and every data, valid and ready output comes from a register. The AXI ready outputs are registers gated by the synchronized reset, so they are low in reset and accept the first access in the first cycle out of it.
 A ready input acts in the cycle it is seen: when ``coef_ready`` is low, the word on ``coef_data`` stays and nothing is lost.
 
 Reset
@@ -89,7 +89,7 @@ Both clocks must run for at least 8 ``core_clk`` cycles while ``rst_n`` is low.
 After ``rst_n`` rises, the first access on every port is accepted in the first cycle in which the domain is out of reset (the third rising edge of that domain's clock after ``rst_n`` rises, because of the synchronizer).
 
 A write of 1 to ``CTRL.CORE_RESET`` resets the core domain alone for 8 ``core_clk`` cycles.
-It aborts the running substream and drops all that is in flight, in the aligner, the engine, the FIFO, the debinarizer and both output registers.
+It aborts the running substream, clears ``BUSY`` and ``DONE``, drops a start that the core has not yet taken, and drops all that is in flight, in the aligner, the engine, the FIFO, the debinarizer and both output registers.
 The register file, the AXI port and the performance counters keep their state.
 After a core reset the first syntax word is an abort word (type ``0x9``), so that the neighbour can drop a group header whose coefficient word was lost.
 The host must flush the stream channel before it starts the next substream, because ``bs_ready`` stays low until then and a word held on ``bs_data`` would otherwise be taken as the new substream's first word.
@@ -107,7 +107,9 @@ Words left after the end of the slice segment has been decoded are accepted and 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses.
+Registers are 32 bits wide at word addresses, and address bits 1 and 0 are ignored.
+The slave takes one write and one read at a time: ``s_axi_awready`` and ``s_axi_wready`` stay low after their transfer until the write response is accepted, and ``s_axi_arready`` stays low after its transfer until the read data is accepted.
+A write takes effect at the edge after both its address and its data have been accepted, and a read samples the register at the edge after its address was accepted.
 Unmapped addresses read 0, writes to them and to read-only registers are ignored, and every response is OKAY.
 ``WSTRB`` is ignored: every write writes the whole register.
 
@@ -177,14 +179,14 @@ Unmapped addresses read 0, writes to them and to read-only registers are ignored
    * - 0x050
      - ``PERF_MAX_FIFO_READ``
      - RO
-     - Longest FIFO read seen, in ``core_clk`` cycles from request to word in the debinarizer's input register
+     - [3:0] longest FIFO read seen, in ``core_clk`` cycles from request to word in the debinarizer's input register
    * - 0x054
      - ``PERF_MAX_REPLAY``
      - RO
-     - Longest replay seen, in ``core_clk`` cycles from the mismatch to the first re-decoded bin
+     - [3:0] longest replay seen, in ``core_clk`` cycles from the mismatch to the first re-decoded bin, saturating at 15
 
 The performance registers count in ``core_clk`` and are cleared only by ``rst_n``.
-They are read through a copy registered in the configuration domain, so a read returns the value of at most two ``core_clk`` cycles before.
+They are read through a copy registered in the configuration domain, so a read returns the counts of the ``core_clk`` cycle before the edge that accepted its address.
 
 Starting and ending a substream
 -------------------------------
@@ -213,9 +215,9 @@ Requests that meet
    * - ``START`` while ``BUSY`` is high (before ``DONE``)
      - Refused, ``START_REFUSED`` is set
    * - ``START`` and ``CORE_RESET`` in one write
-     - The core reset wins and the start is refused
+     - The core reset wins, the start is refused and ``START_REFUSED`` is set
    * - Write of 1 to ``STATUS`` bit 2 or 4 in the cycle the flag is set again
-     - The flag stays set
+     - Cannot happen, because only a write sets either flag and one write is performed a cycle; the logic keeps the flag set
    * - ``CORE_RESET`` in mid-traffic
      - Everything in flight in the core is dropped, ``bs_ready``, ``syn_valid`` and ``coef_valid`` fall on the next ``core_clk`` edge, the next syntax word is an abort word
    * - ``rst_n`` in mid-traffic
