@@ -54,6 +54,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Cells keep the path of the module they serve (u_engine._12_), so that the floorplan
+# can find a unit's logic by name; optimisation still crosses the module borders.
+set_keep_hierarchy -all -across
+
 set_thread_count $threads
 read_rtl -top $top {*}[lines $rtl_list]
 read_sdc -read_dir /opt/signoff $sdc
@@ -64,4 +68,4 @@ report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage -flat > $out/cells.txt
 report_design_area > $out/area.txt
 write_register_record -flat $out/registers.tsv
-write_netlist $out/$top.v
+write_netlist -flat -paths $out/$top.v
