@@ -1,0 +1,81 @@
+# Clock trees of cabac_dec, then timing repair at SS and FF
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clocks.tcl
+
+load_stage place
+read_constraints constraints/${top}_func.sdc
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# The platform's clock wire estimate is for a thin layer; the trees run on M5 and above.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder would give the nine macros a tree of their own, clocked well apart
+# from the flops that launch their address and capture their word. They are taken off
+# core_clk here and hung on the register tree once it stands.
+set block [ord::get_db_block]
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getName] ne "core_clk"} {
+        fail "cts: [$inst getName]/clk is not on core_clk"
+    }
+    $pin disconnect
+    lappend macro_pins $pin
+}
+
+# Trees
+# The tree is built for skew alone and held to a bound: skew spent on setup here
+# would cost the port registers their alignment and the scan chains hold buffers.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -no_timing
+
+# Each macro takes the core_clk leaf net whose buffer stands nearest its clock pin.
+set leaves [leaf_nets core_clk]
+if {![llength $leaves]} {
+    fail "cts: core_clk has no leaf nets"
+}
+foreach pin $macro_pins {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach net $leaves {
+        lassign [[driver_of $net] getAvgXY] found net_x net_y
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    puts "cts: [[$pin getInst] getName]/clk on [$best getName], [format %.1f [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]] um from its buffer"
+}
+
+# Repair behind the tree
+# The port delays count from the registers' mean clock arrival, which exists only now,
+# so the constraints are read again with the tree in place.
+set ::clock_tree_built 1
+read_constraints constraints/${top}_func.sdc
+estimate_parasitics -placement
+balance_clocks core_clk cfg_clk ss
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+# Hold inside a block reads a few ps worse once it is timed flat at the top.
+repair_timing -hold -hold_margin 5
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+    fail "cts: illegal placement after repair: $message"
+}
+
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_wns -digits 1
+report_wns -min -digits 1
+
+save_stage cts
