@@ -20,9 +20,12 @@ RUN_STAGE = mkdir -p $(BUILD)/$(1) && FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_T
 	|| { tail -40 $(BUILD)/$(1).log; exit 1; }
 
 # Pictures: openroad, which reads the DEF that the layout stages write
-RUN_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) \
+# ImageMagick, where present, cuts the picture to eight colours (about a tenth of the size).
+PICTURE ?= doc/$(TOP)_placed.png
+RUN_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_PICTURE=$(PICTURE) \
 	$(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
-	|| { tail -20 $(BUILD)/picture.log; exit 1; }
+	|| { tail -20 $(BUILD)/picture.log; exit 1; }; \
+	if command -v convert > /dev/null; then convert $(PICTURE) -colors 8 $(PICTURE); fi
 
 # Flow checks on the placed DEF: openroad reads it with the kit's LEFs
 RUN_TARGET_CHECK = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_STAGE=$(CHECK_STAGE) $(OPENROAD) -exit -no_splash checks/floorplan_targets.tcl \
