@@ -48,6 +48,7 @@ own-scan: own-models
 	printf '%s\n' checks/own/scan_shift_tb.sv $(OWN_NETLIST) $(OWN_MODELS) $(OWN_MACRO_MODELS) > $(OWN_BUILD)/scan/files.f; \
 	$(call OWN_SIMULATE,$(OWN_BUILD)/scan/files.f,scan_shift_tb,$(OWN_BUILD)/scan/sim.log,-f $(OWN_BUILD)/scan/scan.args); simulated=$$?; \
 	grep -E 'scan:|SCAN' $(OWN_BUILD)/scan/sim.log | head -16; \
+	grep -q '^SCAN' $(OWN_BUILD)/scan/sim.log || tail -5 $(OWN_BUILD)/scan/sim.log; \
 	result=PASS; \
 	[ $$traced -eq 0 ] && [ $$simulated -eq 0 ] && grep -qx 'SCAN PASS' $(OWN_BUILD)/scan/sim.log || result=FAIL; \
 	seconds=$$(( $$(date +%s) - start )); \
@@ -69,6 +70,7 @@ own-xreset: own-models
 		options=; [ $$run = rtl ] && options="$(OWN_SIM_RTL_OPTIONS)"; \
 		$(call OWN_SIMULATE,$(OWN_BUILD)/xreset/$$run.f,xreset_tb,$(OWN_BUILD)/xreset/$$run.log,$$options); simulated=$$?; \
 		echo "xreset, $$run:"; grep -E 'xreset:|XRESET' $(OWN_BUILD)/xreset/$$run.log | head -12; \
+		grep -q '^XRESET' $(OWN_BUILD)/xreset/$$run.log || tail -5 $(OWN_BUILD)/xreset/$$run.log; \
 		[ $$simulated -eq 0 ] && grep -qx 'XRESET PASS' $(OWN_BUILD)/xreset/$$run.log || result=FAIL; \
 	done; \
 	seconds=$$(( $$(date +%s) - start )); \
@@ -78,11 +80,11 @@ own-xreset: own-models
 	[ $$result = PASS ]
 
 # SLVT share
-own-targets:
+own-targets: own-models
 	@[ -n "$(OWN_STAGE)" ] || { echo "FAIL targets: no netlist under $(OWN_FLOW)/final or $(OWN_FLOW)/place"; exit 1; }
 	@$(call OWN_NEED,$(OWN_DEF) $(OWN_NETLIST),targets)
 	@mkdir -p $(OWN_BUILD)
-	@$(OWN_PYTHON) checks/own/targets.py $(OWN_DEF) $(OWN_NETLIST) $(OWN_FIGURES) $(OWN_SLVT_LIMIT_PCT); status=$$?; \
+	@$(OWN_PYTHON) checks/own/targets.py $(OWN_DEF) $(OWN_NETLIST) $(OWN_MODELS) $(OWN_FIGURES) $(OWN_SLVT_LIMIT_PCT); status=$$?; \
 	result=PASS; [ $$status -eq 0 ] || result=FAIL; \
 	$(OWN_PYTHON) checks/own/figures.py $(OWN_FIGURES) targets_result $$result targets_stage $(OWN_STAGE) targets_commit $(OWN_COMMIT); \
 	exit $$status

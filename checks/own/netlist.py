@@ -53,9 +53,10 @@ class Netlist:
             if keyword in ("input", "output", "inout"):
                 self._declare(keyword, statement)
                 continue
+            if keyword == "assign":
+                self._assign(statement)
+                continue
             if keyword in DECLARATION:
-                if keyword == "assign":
-                    self.unread.append(statement)
                 continue
             match = INSTANCE.match(statement)
             if not match:
@@ -93,6 +94,19 @@ class Netlist:
                     if not statement:
                         continue
                 yield statement
+
+    def _assign(self, statement):
+        """A plain assign joins two nets; it is kept as a buffer named ASSIGN."""
+        match = re.fullmatch(rf"assign\s+({IDENTIFIER}(?:\[\d+\])?)\s*=\s*({IDENTIFIER}(?:\[\d+\])?|1'b[01])\s*", statement)
+        if not match:
+            self.unread.append(statement)
+            return
+        target, source = plain(match.group(1)), plain(match.group(2))
+        name = f"assign {target}"
+        self.cells[name] = ("ASSIGN", {"A": source, "Y": target})
+        self.driver[target] = (name, "Y")
+        if "'" not in source:
+            self.loads.setdefault(source, []).append((name, "A"))
 
     def _declare(self, direction, statement):
         match = re.match(r"(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(.*)", statement, re.S)

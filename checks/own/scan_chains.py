@@ -17,7 +17,7 @@ CLOCK_PORTS = ("core_clk", "cfg_clk")
 
 
 def kind(master):
-    if master.startswith(("BUF", "HB")):
+    if master.startswith(("BUF", "HB", "ASSIGN")):
         return "buffer"
     if master.startswith(("INV", "CKINV")):
         return "inverter"

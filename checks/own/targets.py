@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """SLVT share of the standard cells in a placed or routed DEF, with its netlist as a cross-check.
 
-usage: targets.py DEF NETLIST FIGURES [LIMIT_PCT]
+usage: targets.py DEF NETLIST CELL_MODELS FIGURES [LIMIT_PCT]
 
 A standard cell is a component whose master ends in _ASAP7_75t_L, _SL or _R, less the
 tap, fill and decap cells; an SLVT cell is one whose master ends in _ASAP7_75t_SL.
@@ -13,6 +13,7 @@ import sys
 from pathlib import Path
 
 from figures import update
+from netlist import Netlist, NetlistError, output_pins
 
 STANDARD = re.compile(r"^(\w+?)_ASAP7_75t_(L|SL|R)$")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -56,21 +57,21 @@ def def_masters(path):
     return masters
 
 
-def netlist_masters(path):
-    text = Path(path).read_text()
-    return re.findall(r"^\s*(\w+_ASAP7_75t_(?:L|SL|R)|fakeram\w*)\s+\S", text, re.M)
+def netlist_masters(path, models_path):
+    cells = Netlist(path, output_pins(models_path)).cells.values()
+    return [master for master, _ in cells if master != "ASSIGN"]
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
-        sys.exit("usage: targets.py DEF NETLIST FIGURES [LIMIT_PCT]")
-    def_path, netlist_path, figures_path = sys.argv[1:4]
-    limit = float(sys.argv[4]) if len(sys.argv) == 5 else 32.0
+    if len(sys.argv) not in (5, 6):
+        sys.exit("usage: targets.py DEF NETLIST CELL_MODELS FIGURES [LIMIT_PCT]")
+    def_path, netlist_path, models_path, figures_path = sys.argv[1:5]
+    limit = float(sys.argv[5]) if len(sys.argv) == 6 else 32.0
 
     try:
         placed = count(def_masters(def_path))
-        listed = count(netlist_masters(netlist_path))
-    except (OSError, ValueError) as error:
+        listed = count(netlist_masters(netlist_path, models_path))
+    except (OSError, ValueError, NetlistError) as error:
         print(f"FAIL targets: {error}")
         sys.exit(2)
 
