@@ -92,3 +92,7 @@ ci:
 
 .PRECIOUS: $(BUILD)/place/report_%.sha
 FORCE:
+
+# Stages after placement, and the project's own checks beside sign-off
+include flow/backend.mk
+include checks/own.mk
