@@ -83,6 +83,28 @@ shift, the bin decision and the sequencer back to the engine state. The ready in
 meet (``coef_ready`` to ``u_coef_out.coef_data[8]`` +122 ps), as do all outputs.
 Hold before the tree is +11.7 ps at SS and -9.2 ps at FF.
 
+Synthesis gives up on a clock that one path misses by far and aims the whole design at
+what is in reach, so the smaller misses above may not be real. Three trial syntheses
+with false paths from the worst starts (trial constraints only, never committed) sort
+them out by the synthesis estimate:
+
+==================================================  ==============================================================  ========
+False paths from                                    Worst remaining path                                            Estimate
+==================================================  ==============================================================  ========
+none                                                ``u_aligner.read_pos[9]`` to ``u_engine.cur_state[4]``          -672 ps
+``u_aligner.read_pos*``                             ``u_aligner.history[0][0]`` to ``u_engine.cur_state[5]``        -490 ps
+every ``u_aligner`` register                        ``u_engine.u_loop.range[1]`` to ``u_engine.cur_state[4]``       -178 ps
+``u_aligner`` and ``u_engine.u_loop`` registers     ``u_engine.state[286]`` to ``u_engine.cur_state[1]``            +35 ps
+==================================================  ==============================================================  ========
+
+So two paths need the RTL changed. The engine takes its bits through the aligner's
+window shift in the same cycle as the bin decision, which costs about 500 ps; the window
+has to be registered ahead of the engine. And the sequencer's next state waits for the
+bin decision from ``range``, which costs about 180 ps; it can be computed for both bin
+values and chosen by the bin, as the plan already does for the context index. With both
+out of the way the rest of the block, the debinarizer and ``bs_valid`` included, meets
+the clock in the estimate.
+
 Power grid
 ----------
 
