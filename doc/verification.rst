@@ -91,7 +91,11 @@ Seeds drive every random pattern through the bench's own generator, so a run rep
    * - ``+test=features +seed=5``
      - ``features``
      - DR1
-     - SAO, transquant bypass, transform skip, sign hiding and the other coded features, random traffic.
+     - SAO, transquant bypass, transform skip, sign hiding and the other coded features, random traffic. After each substream's last word the source keeps a further word offered until ``DONE``, which the block must not take and which must not change the decode. The word is dropped before the next start.
+   * - ``+test=trailing +seed=10``
+     - ``small``, ``mispredict``
+     - DR6
+     - Each substream starts with ``coef_ready`` low until a group header has left, with a further word offered after the substream's last word, then random traffic. The block must not take the further word, and the decode must not change.
    * - ``+test=pin_reset +seed=6``
      - ``small``
      - DR6
@@ -112,7 +116,8 @@ Seeds drive every random pattern through the bench's own generator, so a run rep
 Reset runs
 ~~~~~~~~~~
 
-Both reset runs start the first substream of ``small`` with ``coef_ready`` held low and ``bs_valid`` held high, wait until a group header has been taken on ``syn_data`` while its coefficient word waits on ``coef_data``, and hold ``syn_ready`` low for a few cycles so that nothing moves.
+Both reset runs start the first substream of ``small`` with ``coef_ready`` held low, wait until a group header has been taken on ``syn_data`` while its coefficient word waits on ``coef_data``, and hold ``syn_ready`` low for a few cycles so that nothing moves.
+The source then raises ``bs_valid`` with the next word, or a word past the substream, and holds it through the reset.
 
 In ``pin_reset``, ``rst_n`` falls on an edge that is also a ``cfg_clk`` edge and stays low for 16 cycles, with both readies high.
 From the third edge of each clock on, ``bs_ready``, ``syn_valid`` and ``coef_valid`` must be low, and the AXI ready and valid outputs must be low until the second ``cfg_clk`` edge after ``rst_n`` rises.
@@ -125,7 +130,7 @@ In ``core_reset``, the bench writes ``CTRL.CORE_RESET`` alone.
 From the third ``core_clk`` edge after the write is accepted, ``bs_ready`` and ``coef_valid`` must be low until the next start and ``syn_valid`` for the 8 reset cycles.
 Both readies are high from that edge on.
 The next syntax word must be the abort word, and nothing else may leave before the next start.
-A read of ``STATUS`` and a write of ``SLICE_ADDR`` together right after the write, and further reads, show that the register port works through the reset, and once it is over ``BUSY`` and ``CORE_IN_RESET`` must be clear.
+A read of ``STATUS`` and a write of 0 to it together right after the write, and further reads, show that the register port works through the reset, and once it is over ``BUSY`` and ``CORE_IN_RESET`` must be clear.
 The parameter registers must keep their values, and the counters must not have fallen.
 
 Both runs then drop the stream word, as the host must, and decode the whole case again from its start, compared word for word.
@@ -144,7 +149,7 @@ Register run
 * While busy (the substream started with its stream words held back): each parameter write is refused and sets ``WRITE_REFUSED``, a write of 0 to ``STATUS`` leaves it set, a write of 1 clears it. A start sets ``START_REFUSED``, cleared the same way.
 * A start with the end word held on ``syn_data`` is refused, and the substream then completes.
 * ``START`` with ``CORE_RESET`` in one write: ``START_REFUSED`` set, ``BUSY`` clear, an abort word, no stream word taken, parameters kept.
-* The whole case with random traffic.
+* The whole case with random traffic and a further word offered after each substream's last word, as in ``features``.
 
 Figures
 -------
