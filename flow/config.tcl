@@ -8,7 +8,7 @@ set tap_distance 25
 set macro_halo_x 1.08
 set macro_halo_rows 2
 set least_channel 14.0
-set engine_density 0.5
+set engine_density 0.6
 
 # Placement
 # Repair may not pick the cells that the platform bars for pin access, nor flops

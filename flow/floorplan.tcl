@@ -244,7 +244,7 @@ set engine_area [area_of $engine_cells]
 set region_left [expr {$core_left + $line_width + 2 * $halo_x}]
 set region_height [expr {$engine_top - $engine_bottom}]
 set region_width [expr {$engine_area / $engine_density / $region_height}]
-set region_width [expr {min(max($region_width, 20.0), $core_left + 0.55 * $core_width - $region_left)}]
+set region_width [expr {min(max($region_width, 20.0), $core_left + 0.5 * $core_width - $region_left)}]
 set region [odb::dbRegion_create $block engine]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [dbu $region_left] [dbu $engine_bottom] \
