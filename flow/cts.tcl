@@ -11,11 +11,55 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # The platform's clock wire estimate is for a thin layer; the trees run on M5 and above.
 set_wire_rc -clock -layer M5
 
+# Macros onto the M4 tracks
+# The SRAM pins are M4 stubs at the macro's edge. A macro whose pins lie between M4
+# tracks leaves the router no way in (DRT-0073), so it is moved down onto the tracks,
+# by less than one pitch, which the halo around it absorbs.
+set block [ord::get_db_block]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    set off [expr {($center - $track_origin) % $track_step}]
+    if {!$off} continue
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - $off}]
+    $inst setPlacementStatus $status
+    puts "cts: [$inst getName] moved down by $off database units onto the M4 tracks"
+}
+
+# Neighbouring macros closer than the M4 spacing of wide metal leave the router a marker
+# between their obstructions that no route can mend, so the eastern one is moved out.
+set m4 [[ord::get_db_tech] findLayer M4]
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]]
+foreach west $macros {
+    foreach east $macros {
+        set west_box [$west getBBox]
+        set east_box [$east getBBox]
+        if {[$east_box yMin] >= [$west_box yMax] || [$west_box yMin] >= [$east_box yMax]} continue
+        set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+        set spacing [$m4 getSpacing [expr {min([$west_box dx], [$east_box dx])}] \
+            [expr {min([$west_box yMax], [$east_box yMax]) - max([$west_box yMin], [$east_box yMin])}]]
+        if {$gap <= 0 || $gap >= $spacing} continue
+        lassign [$east getLocation] x y
+        set status [$east getPlacementStatus]
+        $east setPlacementStatus PLACED
+        $east setLocation [expr {$x + $spacing - $gap}] $y
+        $east setPlacementStatus $status
+        puts "cts: [$east getName] moved east by [expr {$spacing - $gap}] database units, clear of [$west getName]"
+    }
+}
+
 # SRAM clock pins
 # The tree builder would give the nine macros a tree of their own, clocked well apart
 # from the flops that launch their address and capture their word. They are taken off
 # core_clk here and hung on the register tree once it stands.
-set block [ord::get_db_block]
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
