@@ -275,30 +275,35 @@ set stray [lmap name $plain_flops { expr {[string match $sync_first_stage $name]
 check {![llength $stray] && [llength $plain_flops]} \
     "only the [llength $plain_flops] synchronizer first stages stay plain flops ([llength $stray] others)"
 
-# scan_en reaches the SE pins through buffers that drive nothing else
+# scan_en reaches the SE pins, uninverted, through buffers and inverter pairs that drive
+# nothing else
 set scan_pins 0
 set shared 0
+set inverted 0
 set widest 0
-set nets [list [[$block findBTerm scan_en] getNet]]
+set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
 while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net parity
     set nets [lrange $nets 1 end]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
     set widest [expr {max($widest, [llength $loads])}]
     foreach iterm $loads {
         set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            lappend nets [[$inst findITerm Y] getNet]
-        } elseif {$pin eq "SE"} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            lappend nets [list [[$inst findITerm Y] getNet] $parity]
+        } elseif {[regexp {^INV} $master]} {
+            lappend nets [list [[$inst findITerm Y] getNet] [expr {!$parity}]]
+        } elseif {[[$iterm getMTerm] getName] eq "SE"} {
             incr scan_pins
+            incr inverted $parity
         } else {
             incr shared
         }
     }
 }
-check {$scan_pins > 0 && $shared == 0 && $widest <= 128} \
-    "scan_en tree: $scan_pins SE pins, at most $widest loads a net, $shared other pins"
+check {$scan_pins > 0 && $shared == 0 && $inverted == 0 && $widest <= 128} \
+    "scan_en tree: $scan_pins SE pins, at most $widest loads a net, $shared other pins, $inverted inverted"
 
 puts "[expr {$failures ? "FAIL" : "ok  "}] targets: $failures failures"
 exit [expr {$failures ? 1 : 0}]
