@@ -3,11 +3,11 @@
 KLAYOUT ?= klayout
 TIME_STAGE = /usr/bin/time -f "wall_s %e\npeak_kb %M"
 
-# Back-end stages: laypnr runs flow/STAGE.tcl, which reads the stage before and writes
+# Back-end stages: laypnr runs flow/SCRIPT.tcl, which reads the stage before and writes
 # build/flow/STAGE, with its log, run time and peak memory beside the database.
 RUN_BACKEND = mkdir -p $(BUILD)/$(1) && FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_THREADS=$(THREADS) \
 	$(TIME_STAGE) -o $(BUILD)/$(1)/usage.txt \
-	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(1).log flow/$(2).tcl > /dev/null 2>&1 \
 	|| { tail -40 $(BUILD)/$(1)/$(1).log; exit 1; }
 
 # Timing and clock figures of one stage in one mode, in a session of its own
@@ -21,7 +21,7 @@ RUN_VIEWS = mkdir -p $(BUILD)/views && FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_
 	|| { tail -40 $(BUILD)/views/views_$(1).log; exit 1; }
 
 # GDS: KLayout streams the final DEF with the platform's layer map and merges the cells' layouts
-RUN_GDS = $(KLAYOUT) -zz -rd def=$(BUILD)/final/$(TOP).def -rd top=$(TOP) -rd out=$(BUILD)/final/$(TOP).gds \
+RUN_GDS = $(KLAYOUT) -zz -rd def_path=$(BUILD)/final/$(TOP).def -rd top=$(TOP) -rd out=$(BUILD)/final/$(TOP).gds \
 	-rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='fakeram.*' \
 	-r flow/gds_merge.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 
