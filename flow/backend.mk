@@ -15,15 +15,15 @@ BACKEND_COMMON = flow/config.tcl flow/common.tcl $(BUILD)/tech/macro_lefs.txt $(
 # of its scripts, constraints or that database changes.
 define backend_stage
 $(BUILD)/$(1)/inputs.sha: $(BUILD)/$(2)/$(TOP).def FORCE
-	@$$(STAMP) $$@ $(BACKEND_COMMON) flow/$(1).tcl $(3) constraints/$(TOP)_func.sdc $(BUILD)/$(2)/$(TOP).odb
+	@$$(STAMP) $$@ $(BACKEND_COMMON) flow/$(3).tcl $(4) constraints/$(TOP)_func.sdc $(BUILD)/$(2)/$(TOP).odb
 $(BUILD)/$(1)/$(TOP).def: $(BUILD)/$(1)/inputs.sha
-	$$(call RUN_BACKEND,$(1))
+	$$(call RUN_BACKEND,$(1),$(3))
 endef
 
-$(eval $(call backend_stage,cts,place,flow/clocks.tcl))
-$(eval $(call backend_stage,route,cts,))
-$(eval $(call backend_stage,eco,route,))
-$(eval $(call backend_stage,final,eco,))
+$(eval $(call backend_stage,cts,place,cts,flow/clocks.tcl))
+$(eval $(call backend_stage,route,cts,route,))
+$(eval $(call backend_stage,eco,route,eco,))
+$(eval $(call backend_stage,final,eco,finish,))
 
 # Timing figures of each stage and mode
 define backend_report
