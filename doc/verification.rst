@@ -58,7 +58,6 @@ The run stops at the twentieth error.
 Runs
 ----
 
-The case of a run can be replaced with ``+case=NAME``.
 Seeds drive every random pattern through the bench's own generator, so a run repeats exactly in any simulator.
 
 .. list-table::
@@ -92,6 +91,10 @@ Seeds drive every random pattern through the bench's own generator, so a run rep
      - ``features``
      - DR1
      - SAO, transquant bypass, transform skip, sign hiding and the other coded features, random traffic. After each substream's last word the source keeps a further word offered until ``DONE``, which the block must not take and which must not change the decode. The word is dropped before the next start.
+   * - ``+test=end_order +seed=11``
+     - ``small``, ``mispredict``
+     - DR4
+     - Random traffic until the last coefficient word of each substream waits on ``coef_data``. That word is then held for 200 cycles with ``syn_ready`` high, and the end word must not leave meanwhile, because every coefficient word of a substream is transferred before its end word.
    * - ``+test=trailing +seed=10``
      - ``small``, ``mispredict``
      - DR6
@@ -109,9 +112,9 @@ Seeds drive every random pattern through the bench's own generator, so a run rep
      - DR1, DR4
      - See below.
    * - ``+test=fifo_full +seed=9``
-     - ``workload``
+     - ``intra``
      - DR1
-     - Both readies held low from the start until no stream word has been taken for 2,000 cycles, so the bin FIFO and everything before it fill. ``PERF_STALLS`` must have grown by at least 1,000. The outputs then drain in bursts and the rest of the case runs with random traffic.
+     - Both readies held low from the start until no stream word has been taken for 2,000 cycles, so the block fills up to the bitstream port. ``PERF_STALLS`` must have grown by at least 1,000. The outputs then drain in bursts and the rest of the case runs with random traffic.
 
 Reset runs
 ~~~~~~~~~~
@@ -194,6 +197,8 @@ By hand, from the project's root, with the files of ``design.json`` (RTL, then t
 
 The four-state simulator takes the same list and plusargs and is used for the X checks.
 
+A few plusargs help when a run fails: ``+case=NAME`` decodes another case in the same procedure, ``+cases=DIR`` reads the cases from another folder (a copy with one word changed must fail), ``+traffic=steady`` or ``+traffic=random`` overrides the run's traffic, and ``+watchdog_cycles=N`` moves the watchdog.
+
 What is not covered
 -------------------
 
@@ -202,6 +207,7 @@ What is not covered
 * The ready-to-enable timing of DR1 and the IR drop of DR9 are sign-off checks, not bench checks.
 * The reset values of the parameter registers are not given by the interface page, so the pin reset run compares them with the values read after the run's first reset, not with fixed numbers.
 * The bench does not check the exact cycle on which ``bs_ready`` rises after a start, nor the exact cycle of the abort word, because the interface page gives no bound. It checks only that the abort word arrives within 64 cycles of the core reset.
+* The ``fifo_full`` run cannot show at the ports that the bin FIFO filled. With outputs held, the debinarizer stops resolving speculations, and the engine also stops at its first context outside the open checkpoints' saved sets. In ``intra`` that happens after about 3,400 bins, fewer than the FIFO's 8,192 records. A case with more than 8,192 bins and no speculated residual (an inter-only slice) would fill it.
 * Scan shift is not exercised (``scan_en`` is held at 0).
 * A start in the cycles while ``CORE_IN_RESET`` is high is not tried, because the bench cannot hit that window reliably from the AXI port. ``START`` and ``CORE_RESET`` in one write covers the refusal.
 
