@@ -1,0 +1,246 @@
+Arithmetic engine and bitstream aligner
+=======================================
+
+The engine turns the substream into bin records. Every cycle it carries out one step of the syntax: one regular bin, up to four bypass bins of one element, one terminate bin, or a few information records on their own.
+The aligner in front of it holds the substream's words and shows the engine the next 32 bits from a register.
+
+Regular-bin loop
+----------------
+
+The loop is range and offset (9 bits each, as the standard), the context of the next regular bin (``cur_ctx``) and that context's state (``cur_state``), all registered.
+In a regular cycle ``cabac_engine_loop`` forms ``offset - range`` while the rLPS row of ``cur_state`` is looked up, adds the rLPS that ``range[7:6]`` selects, and takes an LPS when the sum is not negative.
+The new range and offset are shifted by a leading-zero count, the shift of an LPS coming from the rLPS itself, and the new bits come from the aligner's window register.
+Bypass bins run through a chain of four compare steps on ``{offset, window}``, and the sequencer says how many of the four it takes.
+A terminate bin compares the offset with ``range - 2``.
+
+The sequencer (``cabac_engine_step``) is one combinational step from the registered state.
+We hold three copies of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Bin input
+     - Used for
+   * - ``u_step_0``
+     - regular or terminate bin 0
+     - next state, records and next context when the bin is 0, and every step without bins
+   * - ``u_step_1``
+     - regular or terminate bin 1
+     - the same when the bin is 1
+   * - ``u_step_bypass``
+     - the four bypass candidates
+     - bypass steps only
+
+Both regular copies also give the context of the step that follows, and the context table reads both candidate states in the same cycle.
+The bin then only picks one of two finished results for the state, ``cur_ctx`` and ``cur_state``.
+When a candidate reads the context that is being written, the written state is forwarded.
+Each copy keeps only the phases of its own kind, so the bypass bins never reach the table's read ports.
+After a bypass step the next regular bin's state is read in a cycle of its own (the fetch).
+
+Context table
+-------------
+
+``cabac_engine_contexts`` holds the 186 states in flops as ``{pStateIdx, valMPS}``.
+A start without ``start_dep`` fills eight entries a cycle by the standard's equations, with the initValue lookup one cycle ahead of the arithmetic, so the table is ready 25 cycles after the start.
+A dependent start keeps the table as the previous substream left it.
+The first CTU's column and row come from a 16-cycle division of ``FIRST_CTU`` by the picture width in CTBs, which runs beside the initialization.
+
+Sequencer
+---------
+
+The state splits into a position part (``seq_pos_t``: CTU, quadtree node, CU, transform tree node, the next residual and the neighbour arrays) and a working part (``seq_work_t``: counters and masks of the current element, group and residual).
+The quadtree and the transform tree are walked in z-order without a stack. A finished node moves to its next sibling, or up one level when it is the fourth quadrant, and nodes that lie outside the picture are skipped.
+The split and skip contexts come from two arrays of eight entries, ``{skip, depth}`` for each 8-sample row (left) and each 8-sample column of the line-buffer word (above), written when a CU ends.
+
+Information records are sent with the regular bin that follows them where the four record places allow.
+The CU start, the TU start with its flags and the group start are owed through the flags ``pend_cu``, ``pend_tu`` and ``pend_group``, set where the next step is chosen.
+A TU whose first residual is speculated sends its two records in a step of its own, because the marker would make five.
+Phases without bins remain at the ends of a CU (``PH_CU_DONE``), a TU (``PH_RES_DONE``) and at inferred splits (``PH_CQT``, ``PH_TT``).
+
+Records leave from a register one cycle after their step, and ``rec_count`` is zero while ``rec_ready`` or ``spec_replay`` is low.
+A step that has records to hand waits until the register is free.
+
+Stall rules
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - The engine waits when
+     - Signal
+   * - a regular bin's context is missing from the saved set of an open checkpoint
+     - ``context_ok``
+   * - a regular bin follows a bypass step and its state is being read
+     - ``fetch``
+   * - a residual would open a seventh checkpoint
+     - ``spec_full``
+   * - the window holds fewer than 32 valid bits before the substream's last word
+     - ``window_ok``
+   * - records wait in the output register and ``rec_ready`` is low
+     - ``out_ok``
+   * - a CTU ends while the previous CTU's line-buffer write still waits
+     - ``lb_blocked``
+   * - the table is being initialized or the first CTU's row is being divided out
+     - ``init_ok``
+   * - a replay is being restored
+     - ``replay_q``
+
+The aligner never drops a word that an open checkpoint points into. When its history is full it stops taking words, the window runs empty and the engine waits on ``window_ok`` until a release frees words.
+
+Speculation and checkpoints
+---------------------------
+
+An intra residual of 4x4 or 8x8 luma or of 4x4 chroma starts with a marker and opens a checkpoint.
+The prediction is the one the specification gives, made when the mode's bins are decoded.
+A marker's slot number counts the markers of the decoded path modulo six, because a replay frees the restored slot and the next marker takes it again.
+
+Each kind saves a fixed set. The 8x8 luma kind has two variants whose significance contexts follow the predicted scan, so a context register still has at most one restore source for each variant.
+Context indices are those of the context table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Contexts
+     - Count
+   * - 4x4 luma (kind 0)
+     - 29, 30, 33, 41, 43-45, 61-63, 83-91, 127-130, 151
+     - 24
+   * - 8x8 luma, diagonal scan predicted (kind 1)
+     - 29-31, 33, 46-48, 64-66, 79, 80, 83, 92-97, 135-142, 153, 154
+     - 29
+   * - 8x8 luma, horizontal or vertical scan predicted (kind 1)
+     - 29-31, 33, 46-48, 64-66, 79, 80, 83, 98-103, 135-142, 153, 154
+     - 29
+   * - 4x4 chroma (kind 2)
+     - 29, 30, 33, 42, 58-60, 76-78, 110-118, 143-146, 155
+     - 24
+
+The residual's own contexts are all there except, for 8x8 luma, greater-than-one sets 0 and 1 and greater-than-two sets 0 and 1, which only the DC sub-block uses, so its greater-than-one flags wait while the checkpoint is open.
+The split-transform (29), ``cbf_luma`` (30, 31) and depth-1 chroma cbf (33) contexts let the next TU of the same CU start behind an open checkpoint.
+Every other element outside a residual, and the first bin of any CU, waits until the checkpoints resolve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checkpoint field
+     - Bits
+   * - sequencer position (``seq_pos_t``)
+     - 153
+   * - range, offset
+     - 18
+   * - aligner position
+     - 16
+   * - context and state of the residual's first bin
+     - 15
+   * - saved set
+     - 210
+   * - bins decoded since it opened (ungated counter)
+     - 16
+
+A slot's payload loads through its own clock gate in the cycle it opens.
+The oldest slot's payload is always on the restore bus, so a replay needs no lookup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Replay in the engine and aligner
+   * - 0
+     - ``spec_replay`` rises, the output register is cleared and ``rec_count`` is held at zero
+   * - 1
+     - local copies of the request in the loop, the context groups, the checkpoint ring, the line-buffer control and the aligner; ``ev_discard`` is valid in the following cycle
+   * - 2
+     - range, offset, the saved contexts, the sequencer position (speculation off, true scan in) and the window from the saved position are loaded
+   * - 3
+     - first re-decoded bin, the residual start record beside it, ``ev_redecode_first``
+
+An assertion checks in every cycle that the first re-decoded bin comes by edge 4, and another that every context written while a checkpoint is open lies in that checkpoint's saved set.
+
+Line buffer
+-----------
+
+The macro ``u_line_buffer`` holds one word for each 64 luma samples of the row, at address ``x / 64``.
+Column c of a word (8 luma samples) is ``{skip, depth}`` in bits 8c+2 to 8c, and the other bits are zero.
+A CTU reads its word when it starts and writes it back when its terminate bin is decoded, with only its own columns changed.
+A write made while checkpoints are open waits in a one-word buffer until that many releases have come; a read of the same address takes the waiting word, and a replay drops it, because the restored CTU writes it again.
+
+Aligner
+-------
+
+``cabac_aligner`` registers ``bs_data`` and ``bs_valid`` at the pins and writes each word into an eight-word history, bytes turned into stream order.
+Positions are 16 bits: the word number modulo 512 and the bit in the word.
+Each cycle it extracts 96 bits at the read position, or at the restored position during a replay, and the engine's ``bit_consume`` picks the next 32-bit window out of them into a register.
+The history keeps every word from the oldest open checkpoint (``pos_hold``) on.
+``bs_ready`` is registered and high only with two free words (one for the word in the pin register), while a substream is active and until exactly ``ceil(SUBSTREAM_BYTES / 16)`` words have been taken.
+After ``end_of_slice_segment_flag`` the engine consumes 32 bits a cycle, so the words left after the end are taken and dropped.
+
+Timing structure
+----------------
+
+The arithmetic part of a regular cycle is about 25 gates: rLPS row lookup and ``offset - range`` in parallel, the select and add, the shift and the forward mux.
+The longest paths are the sequencer's: from the state register through a step, the next context and the 186-entry read to ``cur_state``, and from the window through the bypass chain and the bypass step to the state register.
+Synthesis of the engine alone at SS with LVT cells gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells, registers
+     - 26,041, 4,505
+   * - Slack at 1,250 ps, synthesis estimate of the layout
+     - +9 ps
+   * - Worst slack before repair, wires by fan-out
+     - -118 ps, ``params`` to ``cur_state`` (7 endpoints)
+   * - Total negative slack before repair
+     - -0.9 ns
+
+These figures take the slice parameters as arriving at the clock edge, the window at 80 ps and ``bit_consume`` as needed 250 ps before the edge. They are estimates until the block's own placement confirms them.
+
+Bin rate
+--------
+
+With the engine and aligner alone, every word offered and every record taken at once, and markers answered 7 to 18 cycles after they leave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bins
+     - Cycles
+     - Bins a cycle
+     - Replays
+   * - workload
+     - 48,674
+     - 48,121
+     - 1.01
+     - 90
+   * - intra
+     - 14,362
+     - 16,761
+     - 0.86
+     - 81
+   * - dependent
+     - 6,534
+     - 6,829
+     - 0.96
+     - 6
+   * - features
+     - 5,451
+     - 5,632
+     - 0.97
+     - 12
+
+This is below the 1.1 that the block must reach. On the workload the cycles above one a regular bin are bypass steps (6,916 cycles for 12,986 bypass bins, one element a step), fetch cycles after bypass steps (1,782), the steps without bins at CU and TU ends (about 1,600) and stalls behind open checkpoints (about 350).
+Packing bypass bins across elements, as the rate budget assumes, and reading the next regular state during the last bypass step are the two changes that close most of the gap.
+
+Syntax that is not parsed
+-------------------------
+
+* ``pcm_flag`` and PCM samples: ``pcm_enabled_flag`` must be 0.
+* ``end_of_subset_one_bit`` (tiles and wavefronts) and wavefront context inheritance.
+* The range-extension and screen-content elements that own contexts 36, 125, 126 and 157 to 185 (``explicit_rdpcm_flag``, ``log2_res_scale_abs_plus1``, ``cu_chroma_qp_offset_flag``, palette mode and the transform-skip significance contexts); these entries are initialized but never used.
+* Chroma formats other than 4:2:0.
+* ``coeff_abs_level_remaining`` prefixes longer than 31 ones, which a conforming stream of 16-bit levels never has.
