@@ -30,6 +30,10 @@ Structure
      - ``tb/cabac_tb_pattern.sv``
      - ready and offer patterns: high, low, random, single-cycle drops, bursts of 1 to 32 cycles, a mix that changes every 64 to 575 cycles, and low until a valid has waited a given time
 
+Verilator copies a task into every process that calls it, so one process holding every run would grow to megabytes of C++.
+Each run therefore has a process of its own, register accesses are served by one process in the AXI master, and the shared steps (loading a case, starting and ending a substream, reading the counters) by two processes in the top.
+Every generated process stays under 200,000 characters of C++, which the sign-off build compiles without trouble.
+
 Both clocks come from one loop, so ``cfg_clk`` rises on every other rising edge of ``core_clk``.
 The core period is the run's ``+period_ns`` and ``cfg_clk`` has twice that.
 The bench changes its inputs at the falling edge of ``core_clk`` and samples the block's outputs a quarter cycle before the next rising edge, so no input changes on an edge and the result is the same in a two-state and a four-state simulator and on a netlist without delays.
