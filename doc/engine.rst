@@ -36,7 +36,8 @@ Both regular copies also give the context of the step that follows, and the cont
 The bin then only picks one of two finished results for the state, ``cur_ctx`` and ``cur_state``.
 When a candidate reads the context that is being written, the written state is forwarded.
 Each copy keeps only the phases of its own kind, so the bypass bins never reach the table's read ports.
-After a bypass step the next regular bin's state is read in a cycle of its own (the fetch).
+Where a bypass run ends in a context that the state alone decides (the next group after a group's coefficients, ``intra_chroma_pred_mode`` after the luma modes, ``mvp_lX_flag`` after an MVD, the PU elements after ``merge_idx``, ``ref_idx_lX`` or an AMP bin), that state is read during the run's last step and ``run_exit`` marks it valid.
+After any other bypass step the next regular bin's state is read in a cycle of its own (the fetch).
 
 Context table
 -------------
@@ -54,9 +55,10 @@ The quadtree and the transform tree are walked in z-order without a stack. A fin
 The split and skip contexts come from two arrays of eight entries, ``{skip, depth}`` for each 8-sample row (left) and each 8-sample column of the line-buffer word (above), written when a CU ends.
 
 Information records are sent with the regular bin that follows them where the four record places allow.
-The CU start, the TU start with its flags and the group start are owed through the flags ``pend_cu``, ``pend_tu`` and ``pend_group``, set where the next step is chosen.
-A TU whose first residual is speculated sends its two records in a step of its own, because the marker would make five.
-Phases without bins remain at the ends of a CU (``PH_CU_DONE``), a TU (``PH_RES_DONE``) and at inferred splits (``PH_CQT``, ``PH_TT``).
+The CU start and the group start are owed through the flags ``pend_cu`` and ``pend_group``, set where the next step is chosen, and go out with the next regular bin.
+The TU start and flags go out with ``cbf_luma``. Where ``cbf_luma`` is inferred they go out with the next regular bin (``pend_tu``), unless that bin opens a speculated residual, whose marker would make five records; then they take a step of their own.
+Sign flags and remainders share one bypass step: the signs run on into the first remainder, a prefix into its suffix, and the step ends when a remainder is finished.
+Phases without bins remain at the ends of a CU (``PH_CU_DONE``), a TU (``PH_RES_DONE``), at a transform-tree node whose split is inferred (``PH_TT``) and at quadtree nodes on the picture boundary (``PH_CQT``).
 
 Records leave from a register one cycle after their step, and ``rec_count`` is zero while ``rec_ready`` or ``spec_replay`` is low.
 A step that has records to hand waits until the register is free.
@@ -189,13 +191,17 @@ Synthesis of the engine alone at SS with LVT cells gives:
    * - Figure
      - Value
    * - Cells, registers
-     - 26,041, 4,505
+     - 27,110, 4,505
    * - Slack at 1,250 ps, synthesis estimate of the layout
-     - +9 ps
+     - +5 ps
    * - Worst slack before repair, wires by fan-out
-     - -118 ps, ``params`` to ``cur_state`` (7 endpoints)
+     - -47 ps, ``params`` to ``cur_state`` (7 endpoints)
    * - Total negative slack before repair
-     - -0.9 ns
+     - -0.4 ns
+   * - Regular path, ``range`` to ``offset``
+     - 28 cells, 1,215 ps before repair, of which 600 ps to the LPS decision and the rest the select and its fan-out
+   * - ``range`` to ``cur_state`` (bin select, forward, candidate)
+     - 30 cells, 1,149 ps
 
 These figures take the slice parameters as arriving at the clock edge, the window at 80 ps and ``bit_consume`` as needed 250 ps before the edge. They are estimates until the block's own placement confirms them.
 
@@ -214,27 +220,28 @@ With the engine and aligner alone, every word offered and every record taken at 
      - Replays
    * - workload
      - 48,674
-     - 48,121
-     - 1.01
+     - 44,831
+     - 1.086
      - 90
    * - intra
      - 14,362
-     - 16,761
-     - 0.86
+     - 15,680
+     - 0.916
      - 81
    * - dependent
      - 6,534
-     - 6,829
-     - 0.96
+     - 6,470
+     - 1.010
      - 6
    * - features
      - 5,451
-     - 5,632
-     - 0.97
+     - 5,348
+     - 1.019
      - 12
 
-This is below the 1.1 that the block must reach. On the workload the cycles above one a regular bin are bypass steps (6,916 cycles for 12,986 bypass bins, one element a step), fetch cycles after bypass steps (1,782), the steps without bins at CU and TU ends (about 1,600) and stalls behind open checkpoints (about 350).
-Packing bypass bins across elements, as the rate budget assumes, and reading the next regular state during the last bypass step are the two changes that close most of the gap.
+The workload stays below the 1.1 that the block must reach. Its 44,831 cycles are 36,902 regular and terminate steps (about 1,000 of them on the wrong path of a replay), 5,531 bypass steps for 13,012 bypass bins, 1,637 steps without bins (``PH_RES_DONE`` 751, ``PH_TT`` 442, ``PH_CU_DONE`` 419), 414 cycles waiting behind open checkpoints, 237 fetches and 110 other cycles.
+A step that went on into a second remainder saved 350 cycles but missed the clock by 290 ps in synthesis, so it was left out.
+The steps without bins can only go if the state after them is read a cycle ahead, which needs the transform-tree and quadtree walk in the lookahead path.
 
 Syntax that is not parsed
 -------------------------
