@@ -191,11 +191,11 @@ Synthesis of the engine alone at SS with LVT cells gives:
    * - Figure
      - Value
    * - Cells, registers
-     - 27,110, 4,505
+     - 27,327, 4,591
    * - Slack at 1,250 ps, synthesis estimate of the layout
-     - +5 ps
+     - +3 ps
    * - Worst slack before repair, wires by fan-out
-     - -47 ps, ``params`` to ``cur_state`` (7 endpoints)
+     - -34 ps, sequencer state to sequencer state
    * - Total negative slack before repair
      - -0.4 ns
    * - Regular path, ``range`` to ``offset``
@@ -203,7 +203,8 @@ Synthesis of the engine alone at SS with LVT cells gives:
    * - ``range`` to ``cur_state`` (bin select, forward, candidate)
      - 30 cells, 1,149 ps
 
-These figures take the slice parameters as arriving at the clock edge, the window at 80 ps and ``bit_consume`` as needed 250 ps before the edge. They are estimates until the block's own placement confirms them.
+The engine keeps its own copy of the slice parameters, taken at the start, because they hold still while the block is busy.
+These figures take the window as arriving 80 ps after the edge and ``bit_consume`` as needed 250 ps before it. They are estimates until the block's own placement confirms them, and runs of the same RTL have moved by about 100 ps before repair.
 
 Bin rate
 --------
