@@ -213,6 +213,8 @@ What is not covered
 * The bench does not check the exact cycle on which ``bs_ready`` rises after a start, nor the exact cycle of the abort word, because the interface page gives no bound. It checks only that the abort word arrives within 64 cycles of the core reset.
 * The ``fifo_full`` run cannot show at the ports that the bin FIFO filled. With outputs held, the debinarizer stops resolving speculations, and the engine also stops at its first context outside the open checkpoints' saved sets. In ``intra`` that happens after about 3,400 bins, fewer than the FIFO's 8,192 records. A case with more than 8,192 bins and no speculated residual (an inter-only slice) would fill it.
 * Scan shift is not exercised (``scan_en`` is held at 0).
+* The phase passes of ``mispredict`` shift the first stream word by one ``core_clk`` cycle and check that it was taken on the requested edge. That every later replay moves with it is inferred from steady traffic, not observed, because the replay is not visible at the ports.
+* X checks cover the valid and ready outputs, and the data outputs while valid. Other outputs (``scan_out``, ``s_axi_bresp`` and ``s_axi_rresp`` outside a transfer) are not judged.
 * A start in the cycles while ``CORE_IN_RESET`` is high is not tried, because the bench cannot hit that window reliably from the AXI port. ``START`` and ``CORE_RESET`` in one write covers the refusal.
 
 Open items stand in ``tb/pending`` with the failing run, the expected and the received value.
