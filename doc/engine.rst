@@ -107,8 +107,8 @@ Context indices are those of the context table.
      - Contexts
      - Count
    * - 4x4 luma (kind 0)
-     - 29, 30, 33, 41, 43-45, 61-63, 83-91, 127-130, 151
-     - 24
+     - 3, 4, 6, 7, 10, 14, 29, 30, 33, 41, 43-45, 61-63, 83-91, 127-130, 151
+     - 30
    * - 8x8 luma, diagonal scan predicted (kind 1)
      - 29-31, 33, 46-48, 64-66, 79, 80, 83, 92-97, 135-142, 153, 154
      - 29
@@ -116,12 +116,13 @@ Context indices are those of the context table.
      - 29-31, 33, 46-48, 64-66, 79, 80, 83, 98-103, 135-142, 153, 154
      - 29
    * - 4x4 chroma (kind 2)
-     - 29, 30, 33, 42, 58-60, 76-78, 110-118, 143-146, 155
-     - 24
+     - 3, 4, 6, 7, 10, 14, 29, 30, 33, 42, 58-60, 76-78, 110-118, 143-146, 155
+     - 30
 
 The residual's own contexts are all there except, for 8x8 luma, greater-than-one sets 0 and 1 and greater-than-two sets 0 and 1, which only the DC sub-block uses, so its greater-than-one flags wait while the checkpoint is open.
 The split-transform (29), ``cbf_luma`` (30, 31) and depth-1 chroma cbf (33) contexts let the next TU of the same CU start behind an open checkpoint.
-Every other element outside a residual, and the first bin of any CU, waits until the checkpoints resolve.
+The 4x4 kinds fill their last six places with the next CU's first contexts: ``split_cu_flag`` with one or two deeper neighbours (3, 4), ``cu_skip_flag`` with one or two skipped neighbours (6, 7), the first ``part_mode`` bin (10) and ``prev_intra_luma_pred_flag`` (14). On the intra case this took the cycles spent behind open checkpoints from 885 to 537, and on the workload from 414 to 340.
+Every other element outside a residual waits until the checkpoints resolve.
 
 .. list-table::
    :header-rows: 1
@@ -221,13 +222,13 @@ With the engine and aligner alone, every word offered and every record taken at 
      - Replays
    * - workload
      - 48,674
-     - 44,831
-     - 1.086
+     - 44,763
+     - 1.087
      - 90
    * - intra
      - 14,362
-     - 15,680
-     - 0.916
+     - 15,398
+     - 0.933
      - 81
    * - dependent
      - 6,534
@@ -240,7 +241,7 @@ With the engine and aligner alone, every word offered and every record taken at 
      - 1.019
      - 12
 
-The workload stays below the 1.1 that the block must reach. Its 44,831 cycles are 36,902 regular and terminate steps (about 1,000 of them on the wrong path of a replay), 5,531 bypass steps for 13,012 bypass bins, 1,637 steps without bins (``PH_RES_DONE`` 751, ``PH_TT`` 442, ``PH_CU_DONE`` 419), 414 cycles waiting behind open checkpoints, 237 fetches and 110 other cycles.
+The workload stays below the 1.1 that the block must reach. Its 44,763 cycles are 36,902 regular and terminate steps (about 1,000 of them on the wrong path of a replay), 5,531 bypass steps for 13,012 bypass bins, 1,637 steps without bins (``PH_RES_DONE`` 751, ``PH_TT`` 442, ``PH_CU_DONE`` 419), 340 cycles waiting behind open checkpoints, 237 fetches and 116 other cycles.
 A step that went on into a second remainder saved 350 cycles but missed the clock by 290 ps in synthesis, so it was left out.
 The steps without bins can only go if the state after them is read a cycle ahead, which needs the transform-tree and quadtree walk in the lookahead path.
 
