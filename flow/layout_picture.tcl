@@ -23,7 +23,7 @@ foreach layer {M8 M9 V7 V8} {
 
 file delete $picture
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[$die dx] / double([[ord::get_db_tech] getDbUnitsPerMicron]) / 800}]
+set resolution [expr {[$die dx] / double([[ord::get_db_tech] getDbUnitsPerMicron]) / 560}]
 save_image -resolution $resolution {*}$options $picture
 if {![file exists $picture]} {
     error "picture: $picture was not written"
