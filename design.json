@@ -51,10 +51,10 @@
     "files": [
       "sim/fakeram_256x64.sv",
       "sim/fakeram7_128x64.sv",
-      "tb/cabac_tb_axi_master.sv",
       "tb/cabac_tb_pattern.sv",
-      "tb/cabac_tb_sink.sv",
+      "tb/cabac_tb_axi_master.sv",
       "tb/cabac_tb_stream_source.sv",
+      "tb/cabac_tb_sink.sv",
       "tb/cabac_dec_tb.sv"
     ],
     "inc": [],
@@ -63,7 +63,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=intra +seed=1",
+      "+test=mispredict +seed=2",
+      "+test=ctb +seed=3",
+      "+test=dependent +seed=4",
+      "+test=features +seed=5",
+      "+test=trailing +seed=10",
+      "+test=end_order +seed=11",
+      "+test=pin_reset +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=regs +seed=8",
+      "+test=fifo_full +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
