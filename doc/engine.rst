@@ -36,7 +36,9 @@ Both regular copies also give the context of the step that follows, and the cont
 The bin then only picks one of two finished results for the state, ``cur_ctx`` and ``cur_state``.
 When a candidate reads the context that is being written, the written state is forwarded.
 Each copy keeps only the phases of its own kind, so the bypass bins never reach the table's read ports.
-Where a bypass run ends in a context that the state alone decides (the next group after a group's coefficients, ``intra_chroma_pred_mode`` after the luma modes, ``mvp_lX_flag`` after an MVD, the PU elements after ``merge_idx``, ``ref_idx_lX`` or an AMP bin), that state is read during the run's last step and ``run_exit`` marks it valid.
+Where a bypass run ends in a context that the state alone decides, that state is read during the run's last step and ``run_exit`` marks it valid.
+This covers the step after a group's coefficients (the next group, residual, TU or CU), ``intra_chroma_pred_mode`` after the luma modes, the transform tree after ``intra_chroma_pred_mode``, ``mvp_lX_flag`` after an MVD and the PU elements after ``merge_idx``, ``ref_idx_lX`` or an AMP bin.
+The context after a group's coefficients depends on fields that hold still through the group, and a run never starts in a group's first step, so the engine registers it a cycle ahead (``exit_group_q``) to keep the walk out of the read path.
 After any other bypass step the next regular bin's state is read in a cycle of its own (the fetch).
 
 Context table
@@ -58,7 +60,11 @@ Information records are sent with the regular bin that follows them where the fo
 The CU start and the group start are owed through the flags ``pend_cu`` and ``pend_group``, set where the next step is chosen, and go out with the next regular bin.
 The TU start and flags go out with ``cbf_luma``. Where ``cbf_luma`` is inferred they go out with the next regular bin (``pend_tu``), unless that bin opens a speculated residual, whose marker would make five records; then they take a step of their own.
 Sign flags and remainders share one bypass step: the signs run on into the first remainder, a prefix into its suffix, and the step ends when a remainder is finished.
-Phases without bins remain at the ends of a CU (``PH_CU_DONE``), a TU (``PH_RES_DONE``), at a transform-tree node whose split is inferred (``PH_TT``) and at quadtree nodes on the picture boundary (``PH_CQT``).
+
+The walk from one group, residual, TU or CU to the next is done inside the step that ends the previous one, so most of the syntax has no step without bins.
+A CU's transform tree starts at its root's first flag, and the first child of a split whose flags are inferred starts in the step of the split.
+A TU or CU that ends on a bypass step (the common case, the last remainder or sign of its last group) moves on to the next leaf or the next CU in that step; only the bypass copy of the sequencer does this, so the regular lookahead stays short.
+Steps without bins remain where a TU or CU ends on a regular bin (``PH_RES_DONE``, ``PH_CU_DONE``), at a transform-tree node whose split is inferred twice (``PH_TT``), at quadtree nodes on the picture boundary (``PH_CQT``) and at each CTU start (``PH_CTU``, ``PH_CTU_LB``).
 
 Records leave from a register one cycle after their step, and ``rec_count`` is zero while ``rec_ready`` or ``spec_replay`` is low.
 A step that has records to hand waits until the register is free.
@@ -192,13 +198,13 @@ Synthesis of the engine alone at SS with LVT cells gives:
    * - Figure
      - Value
    * - Cells, registers
-     - 27,327, 4,591
+     - 28,598, 4,641
    * - Slack at 1,250 ps, synthesis estimate of the layout
-     - +3 ps
+     - +5 ps
    * - Worst slack before repair, wires by fan-out
-     - -34 ps, sequencer state to sequencer state
+     - -46 ps, window through the bypass chain and the bypass step to the sequencer state
    * - Total negative slack before repair
-     - -0.4 ns
+     - -0.3 ns
    * - Regular path, ``range`` to ``offset``
      - 28 cells, 1,215 ps before repair, of which 600 ps to the LPS decision and the rest the select and its fan-out
    * - ``range`` to ``cur_state`` (bin select, forward, candidate)
@@ -222,28 +228,28 @@ With the engine and aligner alone, every word offered and every record taken at 
      - Replays
    * - workload
      - 48,674
-     - 44,763
-     - 1.087
+     - 43,488
+     - 1.119
      - 90
    * - intra
      - 14,362
-     - 15,398
-     - 0.933
+     - 14,812
+     - 0.970
      - 81
    * - dependent
      - 6,534
-     - 6,470
-     - 1.010
+     - 6,275
+     - 1.041
      - 6
    * - features
      - 5,451
-     - 5,348
-     - 1.019
+     - 5,175
+     - 1.053
      - 12
 
-The workload stays below the 1.1 that the block must reach. Its 44,763 cycles are 36,902 regular and terminate steps (about 1,000 of them on the wrong path of a replay), 5,531 bypass steps for 13,012 bypass bins, 1,637 steps without bins (``PH_RES_DONE`` 751, ``PH_TT`` 442, ``PH_CU_DONE`` 419), 340 cycles waiting behind open checkpoints, 237 fetches and 116 other cycles.
-A step that went on into a second remainder saved 350 cycles but missed the clock by 290 ps in synthesis, so it was left out.
-The steps without bins can only go if the state after them is read a cycle ahead, which needs the transform-tree and quadtree walk in the lookahead path.
+On the workload the 43,488 cycles are 36,929 regular and terminate steps (about 1,000 of them on the wrong path of a replay), 5,528 bypass steps for 13,002 bypass bins, 212 steps without bins, 472 cycles waiting behind open checkpoints, 238 fetches and 109 other cycles.
+The whole block loses more to the checkpoint round trip through the FIFO and the debinarizer than this bench, whose answers come back faster, so the margin over 1.1 is small.
+Two changes were tried and left out: a bypass step that went on into a second remainder saved 128 to 350 cycles but missed the clock by up to 290 ps, and giving the 4x4 saved sets ``pred_mode_flag`` instead of ``prev_intra_luma_pred_flag`` saved 68 workload cycles and cost the intra case 245.
 
 Syntax that is not parsed
 -------------------------
