@@ -66,7 +66,7 @@ A CU's transform tree starts at its root's first flag, and the first child of a 
 A TU or CU that ends on a bypass step (the common case, the last remainder or sign of its last group) moves on to the next leaf or the next CU in that step; only the bypass copy of the sequencer does this, so the regular lookahead stays short.
 Steps without bins remain where a TU or CU ends on a regular bin (``PH_RES_DONE``, ``PH_CU_DONE``), at a transform-tree node whose split is inferred twice (``PH_TT``), at quadtree nodes on the picture boundary (``PH_CQT``) and at each CTU start (``PH_CTU``, ``PH_CTU_LB``).
 
-Records leave from a register one cycle after their step, and ``rec_count`` is zero while ``rec_ready`` or ``spec_replay`` is low.
+Records leave from a register one cycle after their step, and ``rec_count`` is zero while ``rec_ready`` is low or ``spec_replay`` is high.
 A step that has records to hand waits until the register is free.
 
 Stall rules
@@ -173,7 +173,7 @@ Line buffer
 The macro ``u_line_buffer`` holds one word for each 64 luma samples of the row, at address ``x / 64``.
 Column c of a word (8 luma samples) is ``{skip, depth}`` in bits 8c+2 to 8c, and the other bits are zero.
 A CTU reads its word when it starts and writes it back when its terminate bin is decoded, with only its own columns changed.
-A write made while checkpoints are open waits in a one-word buffer until that many releases have come; a read of the same address takes the waiting word, and a replay drops it, because the restored CTU writes it again.
+A write made while checkpoints are open waits in a one-word buffer until that many releases have come. A read of the same address takes the waiting word, and a replay drops it, because the restored CTU writes it again.
 
 Aligner
 -------
