@@ -1,3 +1,5 @@
 run,record,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,slvt_pct
 place-1,first_placement.rst,4cc7c9d,place,-0.603,-157.914,-0.007,496,,8249.8,57757,19.6
 place-2,first_placement.rst,4cc7c9d,place,-0.594,-78.271,-0.009,0,,8100.9,55447,16.5
+place-3,placement_rtl_timing.rst,3a444e7,place,0.066,0.000,-0.010,0,,7833.6,52545,16.9
+place-4,placement_rtl_timing.rst,aaf0dc9,place,-0.510,-43.131,-0.009,0,,8558.7,60240,25.8
