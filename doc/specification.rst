@@ -325,6 +325,33 @@ Up to six checkpoints can be open.
 While checkpoints are open, the engine decodes a regular bin only if its context lies in the saved set of every open checkpoint, and otherwise stalls until they resolve.
 It also stalls when a seventh checkpoint would be needed, and when the aligner would have to drop a word that an open checkpoint points into.
 
+Each kind saves a fixed set of contexts, chosen from the contexts that the kind's residual and the next bins can reach (the reference model lists, for every speculated residual of the test cases, the contexts it touches):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Saved contexts
+     - Count
+   * - 0, luma 4x4
+     - 3, 4, 6, 7, 10, 14, 29, 30, 33, 41, 43 to 45, 61 to 63, 83 to 91, 127 to 130, 151
+     - 30
+   * - 1, luma 8x8, diagonal scan predicted
+     - 29 to 31, 33, 46 to 48, 64 to 66, 79, 80, 83, 92 to 97, 135 to 142, 153, 154
+     - 29
+   * - 1, luma 8x8, horizontal or vertical scan predicted
+     - as above with 98 to 103 in place of 92 to 97
+     - 29
+   * - 2, chroma 4x4
+     - 3, 4, 6, 7, 10, 14, 29, 30, 33, 42, 58 to 60, 76 to 78, 110 to 118, 143 to 146, 155
+     - 30
+
+The 4x4 sets also hold the first contexts of the next CU (split, skip, part mode and intra flag), so a new CU can start behind open checkpoints.
+The 8x8 sets leave out greater-than-one sets 0 and 1 and greater-than-two sets 0 and 1, which only the DC sub-block reaches, so the DC sub-block's flags wait while the checkpoint is open.
+Over all scans and both paths an 8x8 residual can touch 41 contexts, more than a checkpoint holds, which is why the 8x8 set follows the predicted scan.
+
+A marker's slot is the count of markers on the decoded path modulo six, from 0 at each start, so after a replay the next marker reuses the restored slot.
+
 The debinarizer meets each marker after it has rebuilt the mode.
 On a match it pulses ``spec_release`` for the oldest open checkpoint.
 On a mismatch it pulses ``spec_replay`` with the true scan: the FIFO and the reads in flight are emptied, the debinarizer drops the rest of its word, all younger checkpoints are dropped, and the engine restores the oldest one and decodes the residual again with the true scan, this time without a marker.
@@ -382,7 +409,7 @@ A read and a write that meet on one bank are decided for the read, and the packe
      - the word in the debinarizer's input register
 
 The packer writes a partial word, with padding records in the empty slots, in every cycle in which the engine hands it no record, and right after a marker or an end record, so the debinarizer never waits on records held in the packer.
-When the FIFO is empty, the packer's word can go straight to the read register, around the banks.
+When the FIFO is empty, a word that the debinarizer requests before the packer has written it is taken from the packer's buffer into the read register on the normal edge 2, so the read keeps its three cycles. The protocol check models a shorter bypass, straight into the debinarizer's input register, which the RTL does not have; the release round trip is therefore not shortened.
 
 Internal interfaces
 -------------------
