@@ -108,7 +108,7 @@ proc load_stage {stage} {
     read_rc
 }
 
-# laypnr keeps the .odb; the DEF and netlist are for openroad, sign-off and the equivalence check
+# The .odb carries a stage to the next; the DEF and netlist serve openroad, sign-off and the equivalence check
 proc save_stage {stage} {
     global build top
     file mkdir $build/$stage
