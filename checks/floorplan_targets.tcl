@@ -103,6 +103,33 @@ foreach inst $line_buffer {
         "line buffer at the west edge, pins east ([$inst getOrient])"
 }
 
+# Macro pins on M4 tracks, and neighbours at least the M4 spacing of wide metal apart
+set m4 [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_step
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach inst $macros {
+    set pin [[$inst findITerm clk] getBBox]
+    set off [expr {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_step}]
+    check {$off == 0} "[plain [$inst getName]] pins on the M4 tracks"
+}
+foreach west $macros {
+    set nearest ""
+    foreach east $macros {
+        set west_box [$west getBBox]
+        set east_box [$east getBBox]
+        if {[$east_box yMin] >= [$west_box yMax] || [$west_box yMin] >= [$east_box yMax]} continue
+        set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+        if {$gap < 0 || ($nearest ne "" && $gap >= [lindex $nearest 0])} continue
+        set spacing [$m4 getSpacing [expr {min([$west_box getDX], [$east_box getDX])}] \
+            [expr {min([$west_box yMax], [$east_box yMax]) - max([$west_box yMin], [$east_box yMin])}]]
+        set nearest [list $gap $spacing $east]
+    }
+    if {$nearest ne ""} {
+        lassign $nearest gap spacing east
+        check {$gap >= $spacing} "[plain [$east getName]] [um $gap] um east of [plain [$west getName]], at least [um $spacing]"
+    }
+}
+
 # Keep-outs: no row comes within the halo of a macro
 set row_height 0.27
 foreach inst [$block getInsts] {

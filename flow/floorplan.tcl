@@ -80,7 +80,11 @@ if {[file exists $frozen]} {
 set ram_master [[ord::get_db] findMaster fakeram_256x64]
 set ram_width [um [$ram_master getWidth]]
 set ram_height [um [$ram_master getHeight]]
-set least_width [expr {4 * (2 * $ram_width + $least_channel)}]
+# Banks stand back to back, with the M4 spacing of wide metal between the macros'
+# obstructions; closer, the router leaves a marker there that no route can mend.
+set m4 [$tech findLayer M4]
+set back_gap [um [$m4 getSpacing [dbu $ram_width] [dbu $ram_height]]]
+set least_width [expr {4 * (2 * $ram_width + $least_channel) + 3 * $back_gap}]
 if {$core_width < $least_width} {
     puts "floorplan: core widened from [format %.2f $core_width] to [format %.2f $least_width] um to fit the macro row"
     set core_width $least_width
@@ -105,24 +109,48 @@ set core_top [expr {$core_margin + $core_height}]
 # The south strip below them holds the register port; its height is a multiple of the row pitch.
 set south_strip [expr {40 * $row_height}]
 set bank_pitch [expr {$core_width / 4}]
-set channel [expr {$bank_pitch - 2 * $ram_width}]
 set ram_bottom [expr {$core_bottom + $south_strip}]
 set ram_top [expr {$ram_bottom + $ram_height}]
+
 # Macro corners on the site grid of the core, so that the rows cut cleanly around them
 proc snap_x {value} { expr {$::core_left + round(($value - $::core_left) / $::site_width) * $::site_width} }
 proc snap_y {value} { expr {$::core_bottom + round(($value - $::core_bottom) / $::row_height) * $::row_height} }
+
+# The SRAM pins are M4 stubs on the macro's edge, which the router reaches only from an
+# M4 track, so each macro goes down by whole rows until its clock pin lies on one.
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_step
+proc onto_m4_tracks {inst} {
+    global track_origin track_step site
+    set pin [[$inst findITerm clk] getBBox]
+    set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    for {set rows 0} {$rows < 16} {incr rows} {
+        if {($centre - $rows * [$site getHeight] - $track_origin) % $track_step == 0} {
+            lassign [$inst getLocation] x y
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x [expr {$y - $rows * [$site getHeight]}]
+            $inst setPlacementStatus $status
+            return
+        }
+    }
+    fail "floorplan: no row puts the pins of [$inst getName] on the M4 tracks"
+}
+
+set channel [expr {$bank_pitch - 2 * $ram_width - $back_gap}]
 for {set bank 0} {$bank < 4} {incr bank} {
     set lo [find_insts fakeram_256x64 u_fifo "g_bank\[$bank\]" u_ram_lo]
     set hi [find_insts fakeram_256x64 u_fifo "g_bank\[$bank\]" u_ram_hi]
     if {[llength $lo] != 1 || [llength $hi] != 1} {
         fail "floorplan: bank $bank needs one u_ram_lo and one u_ram_hi macro, found [llength $lo] and [llength $hi]"
     }
-    set left [expr {$core_left + $bank * $bank_pitch}]
+    set left [snap_x [expr {$core_left + $bank * $bank_pitch}]]
+    set right [expr {$core_left + ($bank + 1) * $bank_pitch - ($bank < 3 ? $back_gap : 0)}]
+    set hi_left [expr {$core_left + floor(($right - $ram_width - $core_left) / $site_width) * $site_width}]
     # The low half is mirrored so that its pins, on the macro's west edge, face east into the channel.
-    place_macro -macro_name [[lindex $lo 0] getName] -orientation MY -exact \
-        -location [list [snap_x $left] [snap_y $ram_bottom]]
-    place_macro -macro_name [[lindex $hi 0] getName] -orientation R0 -exact \
-        -location [list [snap_x [expr {$left + $ram_width + $channel}]] [snap_y $ram_bottom]]
+    place_macro -macro_name [[lindex $lo 0] getName] -orientation MY -exact -location [list $left [snap_y $ram_bottom]]
+    place_macro -macro_name [[lindex $hi 0] getName] -orientation R0 -exact -location [list $hi_left [snap_y $ram_bottom]]
+    onto_m4_tracks [lindex $lo 0]
+    onto_m4_tracks [lindex $hi 0]
 }
 
 # Line buffer at the west edge, pins east towards the engine
@@ -139,6 +167,7 @@ set line_width [um [$line_master getWidth]]
 set line_bottom [expr {($engine_bottom + $engine_top - $line_height) / 2}]
 place_macro -macro_name [[lindex $line_buffer 0] getName] -orientation MY -exact \
     -location [list $core_left [snap_y $line_bottom]]
+onto_m4_tracks [lindex $line_buffer 0]
 
 foreach inst $macros {
     $inst setPlacementStatus FIRM
