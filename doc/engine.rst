@@ -10,7 +10,11 @@ Regular-bin loop
 The loop is range and offset (9 bits each, as the standard), the context of the next regular bin (``cur_ctx``) and that context's state (``cur_state``), all registered.
 In a regular cycle ``cabac_engine_loop`` forms ``offset - range`` while the rLPS row of ``cur_state`` is looked up, adds the rLPS that ``range[7:6]`` selects, and takes an LPS when the sum is not negative.
 The new range and offset are shifted by a leading-zero count, the shift of an LPS coming from the rLPS itself, and the new bits come from the aligner's window register.
-Bypass bins run through a chain of four compare steps on ``{offset, window}``, and the sequencer says how many of the four it takes.
+Bypass bins are decoded four at a time, and the sequencer says how many of the four it takes.
+The first k bypass bins, read as a number q, are the quotient of the offset with k window bits appended, divided by the range.
+Bin k is therefore set when that value reaches (2q + 1) times the range, so the loop compares it with every odd multiple of the range up to 15 at once and lets the earlier bins select the result.
+For example, with ``range`` 300, ``offset`` 250 and window bits 1, 0, the first value is 501, which reaches 300, so the first bin is 1; the second value is 1002, compared with 900, so the second bin is 1 too.
+The offset after k bins is the selected difference, or the previous offset with the window bit appended when the bin is 0.
 A terminate bin compares the offset with ``range - 2``.
 
 The sequencer (``cabac_engine_step``) is one combinational step from the registered state.
@@ -54,6 +58,10 @@ Sequencer
 
 The state splits into a position part (``seq_pos_t``: CTU, quadtree node, CU, transform tree node, the next residual and the neighbour arrays) and a working part (``seq_work_t``: counters and masks of the current element, group and residual).
 The quadtree and the transform tree are walked in z-order without a stack. A finished node moves to its next sibling, or up one level when it is the fourth quadrant, and nodes that lie outside the picture are skipped.
+The edge tests compare the node's position in the CTB with the samples left in the picture right of and below the CTU's corner (``room_x``, ``room_y``, at most 127).
+These are registered from the CTU position, which changes only on the way into ``PH_CTU`` or on a restore, and no node is entered in the step after either, so the registers are always current when they are read.
+An assertion checks this in every other cycle.
+The SAO merge elements are coded when ``left_ctu`` or ``above_ctu`` is set, which ``PH_CTU`` works out for the CTU.
 The split and skip contexts come from two arrays of eight entries, ``{skip, depth}`` for each 8-sample row (left) and each 8-sample column of the line-buffer word (above), written when a CU ends.
 
 Information records are sent with the regular bin that follows them where the four record places allow.
@@ -189,29 +197,42 @@ Timing structure
 ----------------
 
 The arithmetic part of a regular cycle is about 25 gates: rLPS row lookup and ``offset - range`` in parallel, the select and add, the shift and the forward mux.
-The longest paths are the sequencer's: from the state register through a step, the next context and the 186-entry read to ``cur_state``, and from the window through the bypass chain and the bypass step to the state register.
-Synthesis of the engine alone at SS with LVT cells gives:
+The longest paths are the sequencer's: from the state register through a step, the next context and the context read to ``cur_state``, and from the window through the bypass compare and the bypass step to the state register.
+Three parts of the RTL keep them inside the clock.
+
+* The context table's read ports index a table padded to 256 entries, so synthesis builds a balanced mux. Written as a loop of 186 compares, each port became a priority chain about 30 cells deep at the end of the path to ``cur_state``.
+* The quadtree's edge tests use the registered room in the picture (see the sequencer), so no CTB position is shifted, added and compared with the picture size inside a step.
+* The bypass bins come from one subtraction for each odd multiple of the range, all in parallel, instead of four compare steps in a row.
+
+The engine keeps its own copy of the slice parameters, taken at the start, because they hold still while the block is busy.
+The block was synthesized and placed at SS with scan, clock gates, 5% OCV and 40 ps of uncertainty, before and after these changes:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Cells, registers
-     - 28,598, 4,641
-   * - Slack at 1,250 ps, synthesis estimate of the layout
-     - +5 ps
-   * - Worst slack before repair, wires by fan-out
-     - -46 ps, window through the bypass chain and the bypass step to the sequencer state
-   * - Total negative slack before repair
-     - -0.3 ns
-   * - Regular path, ``range`` to ``offset``
-     - 28 cells, 1,215 ps before repair, of which 600 ps to the LPS decision and the rest the select and its fan-out
-   * - ``range`` to ``cur_state`` (bin select, forward, candidate)
-     - 30 cells, 1,149 ps
+     - RTL 3c55edf
+     - RTL 9594910
+   * - Synthesis estimate of the slack at 1,250 ps
+     - -335 ps
+     - +18 ps
+   * - Worst setup slack at placement, ``func``
+     - -232 ps
+     - +56 ps
+   * - Total negative slack, ``func``
+     - -58.1 ns
+     - 0
+   * - Worst setup slack at placement, ``shift``
+     - +1,214 ps
+     - +1,206 ps
+   * - Cells after repair, SLVT share
+     - 56,844, 14.7%
+     - 56,376, 18.0%
 
-The engine keeps its own copy of the slice parameters, taken at the start, because they hold still while the block is busy.
-These figures take the window as arriving 80 ps after the edge and ``bit_consume`` as needed 250 ps before it. They are estimates until the block's own placement confirms them, and runs of the same RTL have moved by about 100 ps before repair.
+Before, the worst paths ran from ``params_q.log2_ctb_size`` through the quadtree's edge test and the read chain to ``cur_state``, and from ``bit_window`` through the four bypass compare steps to the Rice parameter.
+After, the worst paths run from the transform tree's position (``tx``) through a step's walk and the context read to ``cur_state`` (+56 ps), and from ``phase`` through the bypass step to the Rice parameter (+67 ps).
+The later run also has the flow's newer power grid and SRAM pin placement.
+Placement slack uses ideal clocks, and runs of the same RTL have moved by about 100 ps.
 
 Bin rate
 --------
