@@ -38,6 +38,12 @@ M5 and M7 signal usage             not kept    12%, 16%
 SLVT share                         14.7%       18.5%
 =================================  ==========  ==========
 
+The floorplan then moved each SRAM down onto the M4 tracks and apart by the
+wide-metal spacing. From a clean checkout of that flow (``place-7``) the drop estimate
+is 2.4% on VDD and 2.6% on VSS, with no overflow; the target check passed, the
+equivalence check proved the global placement netlist, and the early sign-off run on
+the placed DEF gave SIGNOFF PARTIAL with every judged check passing.
+
 Setup still misses, by the RTL's own paths (``u_engine.params_q[99]`` to
 ``u_engine.cur_state[1]``, then ``u_aligner.bit_window[31]`` into the engine state at
 -181 ps). The grid's DRC and the drop at sign-off's own corner and activity are not

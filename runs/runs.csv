@@ -5,3 +5,4 @@ place-3,placement_rtl_timing.rst,3a444e7,place,0.066,0.000,-0.010,0,,7833.6,5254
 place-4,placement_rtl_timing.rst,aaf0dc9,place,-0.510,-43.131,-0.009,0,,8558.7,60240,25.8
 place-5,power_grid_density.rst,3c55edf,place,-0.232,-58.085,-0.009,0,,8256.4,56844,14.7
 place-6,power_grid_density.rst,3c55edf,place,-0.224,-57.041,-0.009,0,,8275.7,56964,18.5
+place-7,power_grid_density.rst,3c55edf,place,-0.231,-66.248,-0.009,0,,8256.6,56762,14.9
