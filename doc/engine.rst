@@ -43,6 +43,8 @@ Each copy keeps only the phases of its own kind, so the bypass bins never reach 
 Where a bypass run ends in a context that the state alone decides, that state is read during the run's last step and ``run_exit`` marks it valid.
 This covers the step after a group's coefficients (the next group, residual, TU or CU), ``intra_chroma_pred_mode`` after the luma modes, the transform tree after ``intra_chroma_pred_mode``, ``mvp_lX_flag`` after an MVD and the PU elements after ``merge_idx``, ``ref_idx_lX`` or an AMP bin.
 The context after a group's coefficients depends on fields that hold still through the group, and a run never starts in a group's first step, so the engine registers it a cycle ahead (``exit_group_q``) to keep the walk out of the read path.
+The last-position suffix is at most three bins, so the step that starts it also ends it.
+The regular copy ``u_step_0`` works out the context of the residual's first group for each of the eight values of the step's first three bins (``last_exit_ctx``), and the bins pick one before the read.
 After any other bypass step the next regular bin's state is read in a cycle of its own (the fetch).
 
 Context table
@@ -249,27 +251,28 @@ With the engine and aligner alone, every word offered and every record taken at 
      - Replays
    * - workload
      - 48,674
-     - 43,488
-     - 1.119
+     - 43,273
+     - 1.125
      - 90
    * - intra
      - 14,362
-     - 14,812
-     - 0.970
+     - 14,693
+     - 0.977
      - 81
    * - dependent
      - 6,534
-     - 6,275
-     - 1.041
+     - 6,215
+     - 1.051
      - 6
    * - features
      - 5,451
-     - 5,175
-     - 1.053
+     - 5,117
+     - 1.065
      - 12
 
-On the workload the 43,488 cycles are 36,929 regular and terminate steps (about 1,000 of them on the wrong path of a replay), 5,528 bypass steps for 13,002 bypass bins, 212 steps without bins, 472 cycles waiting behind open checkpoints, 238 fetches and 109 other cycles.
-The whole block loses more to the checkpoint round trip through the FIFO and the debinarizer than this bench, whose answers come back faster, so the margin over 1.1 is small.
+On the workload the 43,273 cycles are 36,942 regular and terminate steps (about 1,000 of them on the wrong path of a replay), 5,522 bypass steps for 12,986 bypass bins, 213 steps without bins, 475 cycles waiting behind open checkpoints, 12 fetches and 109 other cycles.
+Before the last-position suffix picked its group's context, 226 fetches followed it and the workload took 43,511 cycles.
+The whole block loses more to the checkpoint round trip through the FIFO and the debinarizer than this bench, whose answers come back faster, and its own testbench gives 1.098 bins a cycle on the workload.
 Two changes were tried and left out: a bypass step that went on into a second remainder saved 128 to 350 cycles but missed the clock by up to 290 ps, and giving the 4x4 saved sets ``pred_mode_flag`` instead of ``prev_intra_luma_pred_flag`` saved 68 workload cycles and cost the intra case 245.
 
 Syntax that is not parsed
