@@ -71,9 +71,27 @@ At column 0 the left line still holds the left CTB's right column, which is used
 Above the CTB's first row, unavailable neighbours and inter CUs count as DC.
 The lines keep their contents over a start, because a dependent slice segment continues the CTB row of the previous segment.
 
-A marker is compared with the scan of the true mode (the partition of the current TU for luma, ``IntraPredModeC`` for chroma).
-The result is registered as ``spec_release`` or ``spec_replay`` with ``spec_true_scan``.
-While ``spec_replay`` is high the parser holds, and at the next edge the window, the queue and the count of reads in flight are cleared.
+Marker check
+~~~~~~~~~~~~
+
+A marker is compared with the scan of the true mode (the partition of its TU for luma, ``IntraPredModeC`` for chroma), and the result is registered as ``spec_release`` or ``spec_replay`` with ``spec_true_scan``.
+The intra unit keeps the scan of each partition's mode beside the mode, and the chroma scan is kept when ``intra_chroma_pred_mode`` ends, so the check only selects a scan.
+
+The parser often runs several words behind the engine in intra CUs, because it takes one syntax record a cycle.
+We therefore check a marker as soon as it is held, in the window or the input queue, instead of when the parser reaches it.
+The oldest marker at or after the parser's position is checked when the intra unit is idle and no record between the parser and the marker can still change what the check reads.
+Those records are the CTU and CU starts, ``cu_skip_flag``, ``pred_mode_flag``, ``part_mode``, ``prev_intra_luma_pred_flag``, ``mpm_idx`` and ``rem_intra_luma_pred_mode``, and for a chroma marker also ``intra_chroma_pred_mode``.
+A TU start may lie between, and the last one before the marker gives the partition.
+For example the marker of the second 4x4 luma TU of an NxN CU is checked while the parser is still in the first TU's coefficients.
+
+Each queued word carries a 19-bit summary, formed from the read register as the word lands: its marker and tag, whether it holds a mode source of either kind, and its last TU start.
+The two window words are summarized from the parser's position on in the same way, so the check path starts at registers and never reads the 128-bit queue words through the queue pointer.
+At most one checked marker can be ahead of the parser (``marker_resolved``); the parser then takes it as an ordinary record without a second check.
+
+The packer closes a word right after a marker, so the marker is the last record of its word other than padding, and everything after the marker's word is on the wrong path.
+A mismatch therefore keeps the held words up to the marker's own word and drops the later ones, the reads in flight and the requests, because the records before the marker still have to be parsed.
+The number of kept words is registered with ``spec_replay``, less one if the window shifted in the compare cycle.
+While ``spec_replay`` is high the parser holds, and at the next edge the queue and window keep their first words, the count of reads in flight is cleared and the rest of the credit is returned.
 
 Other derived values:
 
@@ -138,6 +156,39 @@ Records a cycle that the debinarizer takes when the engine hands four records wh
      - 2.24
      - 1.79
 
+Marker round trip on the top-level workload run, from the cycle in which the marker leaves the engine to the cycle in which ``spec_release`` or ``spec_replay`` is high, averaged over the 525 markers that resolve (cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Checked at the parser
+     - Checked when held
+   * - word closed in the packer
+     - 1.00
+     - 1.00
+   * - wait for the request (queue full)
+     - 2.98
+     - 3.34
+   * - FIFO read
+     - 3.00
+     - 3.00
+   * - queue and window, records ahead of the marker
+     - 10.01
+     - 3.21
+   * - at the marker until the check (pending TU word)
+     - 1.00
+     - 0.44
+   * - compare register
+     - 1.00
+     - 1.00
+   * - total
+     - 18.99
+     - 11.99
+
+With the check when held, the workload takes 43,377 cycles instead of 44,538 (1.122 bins a cycle instead of 1.093), the engine waits 674 cycles instead of 1,258, and 372 of those are on contexts outside an open checkpoint's saved set instead of 986.
+A queue of four or five words would move the wait from the FIFO to the queue and gain only about 20 cycles, so it stays at three.
+
 Cells of the debinarizer after synthesis at SS on LVT, without scan, at 1.25 ns:
 
 .. list-table::
@@ -162,6 +213,8 @@ Cells of the debinarizer after synthesis at SS on LVT, without scan, at 1.25 ns:
 
 The FIFO synthesizes to 2,718 cells with 560 registers and the eight macros, and the coefficient port to 1,296 cells.
 These figures come from synthesis alone and are estimates until placement.
+They predate the marker check, which adds about 1,100 cells to the debinarizer in the block's synthesis (12,053 to 13,197 cells named after it).
+Its path from the window position through the summaries to ``spec_release`` has 42 ps of slack at SS with wires by fan-out, and does not appear among the worst paths of the layout estimate.
 
 Limits
 ------

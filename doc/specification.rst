@@ -352,9 +352,9 @@ Over all scans and both paths an 8x8 residual can touch 41 contexts, more than a
 
 A marker's slot is the count of markers on the decoded path modulo six, from 0 at each start, so after a replay the next marker reuses the restored slot.
 
-The debinarizer meets each marker after it has rebuilt the mode.
+The debinarizer checks a marker as soon as the marker's word is held in its window or input queue and no record ahead of the marker can still change the mode it needs, which is often before the parser reaches it.
 On a match it pulses ``spec_release`` for the oldest open checkpoint.
-On a mismatch it pulses ``spec_replay`` with the true scan: the FIFO and the reads in flight are emptied, the debinarizer drops the rest of its word, all younger checkpoints are dropped, and the engine restores the oldest one and decodes the residual again with the true scan, this time without a marker.
+On a mismatch it pulses ``spec_replay`` with the true scan: the FIFO and the reads in flight are emptied, the debinarizer drops the words after the marker's word, all younger checkpoints are dropped, and the engine restores the oldest one and decodes the residual again with the true scan, this time without a marker.
 
 .. list-table::
    :header-rows: 1
@@ -378,13 +378,13 @@ Replay protocol rules
 The replay protocol was model-checked before its RTL was written (the protocol check page gives the models, their sizes and what they leave out).
 These rules came out of it, and the RTL keeps them:
 
-#. A marker is always the first record of its FIFO word. After a mismatch the debinarizer drops the rest of that word and its working word, and from its mismatch edge until the flush it drops every word that arrives.
+#. The packer closes a word right after a marker, so a marker is the last record of its FIFO word other than padding. After a mismatch the debinarizer keeps the words it holds up to the marker's word, because the records before the marker are on the decoded path, and drops every later word. From its mismatch edge until the flush it drops every word that arrives.
 #. Release and replay travel to the engine on one path, in the order they were sent, and each names the oldest open checkpoint. A replay closes every open checkpoint; the restored slot stays the oldest, and the next marker reuses it.
 #. A slot freed by a release at one edge can be allocated from the next edge on. The test for a full checkpoint store uses the registered open count.
 #. A substream is done only when the debinarizer has passed the end record, no release is in flight and the engine has no open checkpoint.
 #. When a read and a write meet on one bank, the read wins, and the packer keeps the losing word and writes it later.
 #. The debinarizer requests a word only when the FIFO holds more words than it has requested and not yet received, and it owes at most two words (its input register and its working word).
-#. In the cycle in which the replay request is registered, the FIFO writes nothing, empties both packer word buffers (a word held back by a bank conflict too), sets the read pointer to the write pointer, clears the request, macro and read-register stages and the debinarizer's input register and working word, and returns the debinarizer's full credit.
+#. In the cycle in which the replay request is registered, the FIFO writes nothing, empties both packer word buffers (a word held back by a bank conflict too), sets the read pointer to the write pointer and clears the request, macro and read-register stages. The debinarizer clears its reads in flight and the words after the marker's word, and its credit covers the words it keeps.
 #. The request logic looks only at the registered mismatch, so a request made in the cycle of the compare is removed by the flush at edge 2.
 
 Bin FIFO
@@ -409,7 +409,12 @@ A read and a write that meet on one bank are decided for the read, and the packe
      - the word in the debinarizer's input register
 
 The packer writes a partial word, with padding records in the empty slots, in every cycle in which the engine hands it no record, and right after a marker or an end record, so the debinarizer never waits on records held in the packer.
-When the FIFO is empty, a word that the debinarizer requests before the packer has written it is taken from the packer's buffer into the read register on the normal edge 2, so the read keeps its three cycles. The protocol check models a shorter bypass, straight into the debinarizer's input register, which the RTL does not have; the release round trip is therefore not shortened.
+When the FIFO is empty, a word that the debinarizer requests before the packer has written it is taken from the packer's buffer into the read register on the normal edge 2, so the read keeps its three cycles.
+The protocol check also allows a bypass straight into the debinarizer's input register when the FIFO is empty, no read is in flight and the input register is free. It is not built, because on the workload the round trip is set by the words that the parser still has to take, not by the read.
+
+A marker's round trip runs from the cycle in which it leaves the engine to the cycle in which ``spec_release`` or ``spec_replay`` is high.
+It takes at least 6 cycles: one to close the word, one for the request, three for the read and one for the compare register.
+On the workload the 525 markers that resolve take 12.0 cycles on average, of which about 3.3 are spent waiting for a request while the debinarizer's queue is full and 3.7 in the queue or window until the records ahead of the marker no longer change its mode.
 
 Internal interfaces
 -------------------
