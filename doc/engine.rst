@@ -41,10 +41,11 @@ The bin then only picks one of two finished results for the state, ``cur_ctx`` a
 When a candidate reads the context that is being written, the written state is forwarded.
 Each copy keeps only the phases of its own kind, so the bypass bins never reach the table's read ports.
 Where a bypass run ends in a context that the state alone decides, that state is read during the run's last step and ``run_exit`` marks it valid.
-This covers the step after a group's coefficients (the next group, residual, TU or CU), ``intra_chroma_pred_mode`` after the luma modes, the transform tree after ``intra_chroma_pred_mode``, ``mvp_lX_flag`` after an MVD and the PU elements after ``merge_idx``, ``ref_idx_lX`` or an AMP bin.
+This covers the step after a group's coefficients (the next group, residual, TU or CU), ``intra_chroma_pred_mode`` after the luma modes, the transform tree after ``intra_chroma_pred_mode``, ``mvp_lX_flag`` after an MVD, the PU elements or the next CU after ``merge_idx``, the PU elements after ``ref_idx_lX`` or an AMP bin, and the TU's first residual after the sign of ``cu_qp_delta_abs``.
 The context after a group's coefficients depends on fields that hold still through the group, and a run never starts in a group's first step, so the engine registers it a cycle ahead (``exit_group_q``) to keep the walk out of the read path.
 The last-position suffix is at most three bins, so the step that starts it also ends it.
-The regular copy ``u_step_0`` works out the context of the residual's first group for each of the eight values of the step's first three bins (``last_exit_ctx``), and the bins pick one before the read.
+For a suffix of one or two bins the regular copy ``u_step_0`` works out the context of the residual's first group for each value of the step's first two bins (``last_exit_ctx``), and the bins pick one before the read.
+A suffix of three bins (12 of 320 on the workload) leaves its group to a fetch, which saves half of the candidates.
 After any other bypass step the next regular bin's state is read in a cycle of its own (the fetch).
 
 Context table
@@ -74,7 +75,11 @@ Sign flags and remainders share one bypass step: the signs run on into the first
 The walk from one group, residual, TU or CU to the next is done inside the step that ends the previous one, so most of the syntax has no step without bins.
 A CU's transform tree starts at its root's first flag, and the first child of a split whose flags are inferred starts in the step of the split.
 A TU or CU that ends on a bypass step (the common case, the last remainder or sign of its last group) moves on to the next leaf or the next CU in that step; only the bypass copy of the sequencer does this, so the regular lookahead stays short.
-Steps without bins remain where a TU or CU ends on a regular bin (``PH_RES_DONE``, ``PH_CU_DONE``), at a transform-tree node whose split is inferred twice (``PH_TT``), at quadtree nodes on the picture boundary (``PH_CQT``) and at each CTU start (``PH_CTU``, ``PH_CTU_LB``).
+A CU that ends on a regular bin at ``merge_idx`` of a skipped CU or at an ``rqt_root_cbf`` of 0 also moves on to the next CU in that step.
+The regular copies then take the next CU's context from ``exit_cu_q``, which is registered a cycle ahead from the CU walk of the current state.
+Nothing that walk reads changes during the CU's last elements except ``cu_skip``, so in ``PH_SKIP`` the walk takes the CU as skipped and the figure is ready for the ``merge_idx`` that follows.
+An assertion checks the registered figure wherever it may be taken.
+Steps without bins remain where a TU ends on a regular bin (``PH_RES_DONE``) and where a CU ends on any other regular bin (``PH_CU_DONE``), at a transform-tree node whose split is inferred twice (``PH_TT``), at quadtree nodes on the picture boundary (``PH_CQT``) and at each CTU start (``PH_CTU``, ``PH_CTU_LB``).
 
 Records leave from a register one cycle after their step, and ``rec_count`` is zero while ``rec_ready`` is low or ``spec_replay`` is high.
 A step that has records to hand waits until the register is free.
@@ -251,28 +256,28 @@ With the engine and aligner alone, every word offered and every record taken at 
      - Replays
    * - workload
      - 48,674
-     - 43,273
-     - 1.125
+     - 43,107
+     - 1.129
      - 90
    * - intra
      - 14,362
-     - 14,693
-     - 0.977
+     - 14,691
+     - 0.978
      - 81
    * - dependent
      - 6,534
-     - 6,215
-     - 1.051
+     - 6,202
+     - 1.054
      - 6
    * - features
      - 5,451
-     - 5,117
-     - 1.065
+     - 5,079
+     - 1.073
      - 12
 
-On the workload the 43,273 cycles are 36,942 regular and terminate steps (about 1,000 of them on the wrong path of a replay), 5,522 bypass steps for 12,986 bypass bins, 213 steps without bins, 475 cycles waiting behind open checkpoints, 12 fetches and 109 other cycles.
-Before the last-position suffix picked its group's context, 226 fetches followed it and the workload took 43,511 cycles.
-The whole block loses more to the checkpoint round trip through the FIFO and the debinarizer than this bench, whose answers come back faster, and its own testbench gives 1.098 bins a cycle on the workload.
+On the workload the 43,107 cycles are 36,938 regular and terminate steps (about 1,000 of them on the wrong path of a replay), 5,527 bypass steps for 13,007 bypass bins, 44 steps without bins, 470 cycles waiting behind open checkpoints, 18 fetches and 110 other cycles.
+Before the last-position suffix picked its group's context and the CU and QP walks moved into the steps that end them, the workload took 43,511 cycles, with 226 fetches after a suffix and 187 steps in ``PH_CU_DONE`` and ``PH_RES_DONE``.
+The whole block loses more to the checkpoint round trip through the FIFO and the debinarizer than this bench, whose answers come back faster.
 Two changes were tried and left out: a bypass step that went on into a second remainder saved 128 to 350 cycles but missed the clock by up to 290 ps, and giving the 4x4 saved sets ``pred_mode_flag`` instead of ``prev_intra_luma_pred_flag`` saved 68 workload cycles and cost the intra case 245.
 
 Syntax that is not parsed
