@@ -220,25 +220,36 @@ The block was synthesized and placed at SS with scan, clock gates, 5% OCV and 40
    * - Figure
      - RTL 3c55edf
      - RTL 9594910
+     - RTL 387d586
    * - Synthesis estimate of the slack at 1,250 ps
      - -335 ps
      - +18 ps
+     - +37 ps
    * - Worst setup slack at placement, ``func``
      - -232 ps
      - +56 ps
+     - +57 ps
    * - Total negative slack, ``func``
      - -58.1 ns
+     - 0
      - 0
    * - Worst setup slack at placement, ``shift``
      - +1,214 ps
      - +1,206 ps
+     - +1,223 ps
    * - Cells after repair, SLVT share
      - 56,844, 14.7%
      - 56,376, 18.0%
+     - 59,654, 18.4%
+   * - Engine region filled at global placement
+     - 96.0%
+     - 98.5%
+     - 98.8%
 
 Before, the worst paths ran from ``params_q.log2_ctb_size`` through the quadtree's edge test and the read chain to ``cur_state``, and from ``bit_window`` through the four bypass compare steps to the Rice parameter.
-After, the worst paths run from the transform tree's position (``tx``) through a step's walk and the context read to ``cur_state`` (+56 ps), and from ``phase`` through the bypass step to the Rice parameter (+67 ps).
-The later run also has the flow's newer power grid and SRAM pin placement.
+At 387d586 the worst paths run from the transform tree's size (``t_log2``) through a step's walk and the context read to ``cur_state`` (+57 ps), and from ``range`` through the bypass compare and the bypass step to the Rice parameter (+74 ps).
+Its cells include the debinarizer's own growth over the same period, and the later runs also have the flow's newer power grid and SRAM pin placement.
+The engine region is as wide as the floorplan allows, so a change that adds about 1% to the engine's cells overfills the region and stops global placement.
 Placement slack uses ideal clocks, and runs of the same RTL have moved by about 100 ps.
 
 Bin rate
