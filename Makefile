@@ -96,3 +96,23 @@ FORCE:
 # Stages after placement, and the project's own checks beside sign-off
 include flow/backend.mk
 include checks/own.mk
+
+# Reference model, its cases and the protocol check (outside CI)
+.PHONY: model model-faults cases tables model-test signoff
+model model-faults:
+	$(MAKE) -C murphi $@
+
+cases:
+	python3 model/gen_cases.py
+
+tables:
+	python3 model/gen_tables.py
+
+model-test:
+	python3 model/test_model.py
+
+# Sign-off of the routed block: the sign-off command, then the project's own checks
+signoff: final views
+	signoff run signoff/cabac_dec.toml -j $(THREADS); status=$$?; \
+	$(MAKE) own-checks OWN_STAGE=final; own=$$?; \
+	exit $$(( status != 0 || own != 0 ))
