@@ -35,7 +35,7 @@ signoff_partial() {
 mkdir -p build/ci
 
 step model-test python3 model/test_model.py
-step withdrawn-macro make tech
+step tech make tech
 step function signoff_partial build/ci/function.log signoff/cabac_dec.toml -j "$threads" \
   --only lock,design,bench,mutants --out build/ci/signoff-function
 step flow make NUM_THREADS="$threads" global_place
