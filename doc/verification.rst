@@ -218,3 +218,47 @@ What is not covered
 * A start in the cycles while ``CORE_IN_RESET`` is high is not tried, because the bench cannot hit that window reliably from the AXI port. ``START`` and ``CORE_RESET`` in one write covers the refusal.
 
 Open items stand in ``tb/pending`` with the failing run, the expected and the received value.
+
+Mutants
+-------
+
+The mutant check of sign-off (run ``signoff-mutants`` at RTL 191e9e8, ``--only mutants``) passed both bars, with nine survivors that the bench does not yet catch.
+Each one wants a better test, and none has one yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Mutation
+     - Why the bench misses it
+   * - ``cabac_cfg.sv``, start acceptance
+     - ``!in_reset`` stuck at 1
+     - no run writes ``START`` while ``CORE_IN_RESET`` is high
+   * - ``cabac_tables_pkg.sv``, ``INIT_VALUE``
+     - one bit of one initValue inverted
+     - that context's state is never used by a case at that slice type and QP
+   * - ``cabac_engine_step.sv``, quadtree position
+     - one checkpoint payload bit stuck at 1
+     - the bit is restored only by a replay at that quadtree position
+   * - ``cabac_debin_lane.sv``, lane 4
+     - ``greater2_flag`` stuck at 0 in the significance term
+     - a greater-than-two flag always comes with a greater-than-one flag
+   * - ``cabac_engine_step.sv``, chroma cbf
+     - one bit of a select inverted in the ``cbf_cr`` branch
+     - no case has that transform depth with a Cr cbf of the parent
+   * - ``cabac_debin.sv``, SAO offsets
+     - ``last_bin`` stuck at 1
+     - the offsets of the cases end on their last bin either way
+   * - ``cabac_engine_step.sv``, residual start
+     - the scan of partition 2 stuck at bit 0
+     - a predicted horizontal scan for partition 2 does not occur
+   * - ``cabac_engine.sv``, silent phase
+     - the CTU line-buffer phase dropped from the silent set
+     - the phase lasts one cycle and records nothing
+   * - ``cabac_engine_step.sv``, speculation test
+     - ``log2 == 2`` inverted
+     - gives the same result for the sizes the cases reach
+
+The reader of the mutant and equivalence checks once mapped an indexed part-select of the sequencer's partition scans (``luma_scan[2 * part_idx +: 2]`` inside a nested structure) to other bits than Verilator and the four-state simulator do, so the bench failed on the RTL as that reader sees it.
+A differential run of the engine's unit bench (the reader's netlist of the sequencer step beside the RTL, same inputs, outputs compared each cycle) found the bits, and the writes and the read are now a case on the partition.
+The engine read that way decodes every case record for record.
