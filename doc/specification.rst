@@ -534,6 +534,13 @@ Signals route on M1 to M7 and the supply on M8 and M9, whose M9 straps are the b
 Static IR drop is held to 3% of each rail with 1.5 mW added for each FIFO macro and 0.8 mW for the line buffer.
 The block is the chip's only level below the chip grid, so the drop above its M9 pins belongs to the chip's own budget.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 191e9e8.
+Its first full synthesis at that commit sized the outline at 52% utilization: the core is 198.18 um by 132.30 um and the die 200.34 um by 134.46 um (26,937 um2), fixed in the flow's outline settings.
+A later change of the RTL needs a reason from a report, a review finding or a failing test, and a change of the architecture goes through the same review as the plan.
+
 Open questions
 --------------
 
