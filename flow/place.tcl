@@ -7,6 +7,10 @@ read_constraints constraints/${top}_func.sdc
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# A buffer at every switching port, so the pins see one known cell and the port
+# registers' hold paths start with its delay
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -2,10 +2,17 @@
 include = "signoff/cabac_dec.limits.toml"
 design = "design.json"
 
+# Both clocks come from one source and cfg_clk rises on every other core_clk edge,
+# so paths between them are timed as single-cycle paths, not crossings.
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/cabac_dec.v"
-def = "build/flow/final/cabac_dec.def"
-gds = "build/flow/final/cabac_dec.gds"
+synth = "$flow/synth/cabac_dec.v"
+def = "$flow/final/cabac_dec.def"
+gds = "$flow/final/cabac_dec.gds"
 
 [[mode]]
 name = "func"
@@ -33,3 +40,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb"]
+reason = "registers sit at word addresses, no register field reaches bits 30 and 31, and WSTRB is ignored, as the interface specifies"
