@@ -60,3 +60,26 @@ The tree stage needs a slew bound on the builder, which has not been tried.
 The rtl check ran while the CI rehearsal and a second flow shared the machine, and its RTL reader was killed by the kernel's out-of-memory killer.
 It was not rerun alone.
 The synthesized netlist's equivalence (eqcheck in CI, ``equiv`` here) and the bench on both netlists (``gatesim``) passed.
+
+Second pass
+-----------
+
+With the port buffers, the flow was run again into ``build/flow2`` and judged by ``signoff run ... -D flow=build/flow2 --only slack,electrical,clocks`` (run ``signoff-2``), and the structure and crossing items by ``--only structure,crossings`` on the new configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff-1
+     - signoff-2
+   * - hold, worst at SS
+     - -23 ps, 69 endpoints
+     - met, 36 of 36 slack items
+   * - ports without a buffer
+     - 176
+     - 0, 13 of 13 electrical items
+   * - structure, crossings
+     - fail
+     - pass
+
+The whole run was not repeated after these fixes, so ``runs/signoff.csv`` holds no recorded figures yet.
