@@ -217,7 +217,7 @@ What is not covered
 * X checks cover the valid and ready outputs, and the data outputs while valid. Other outputs (``scan_out``, ``s_axi_bresp`` and ``s_axi_rresp`` outside a transfer) are not judged.
 * A start in the cycles while ``CORE_IN_RESET`` is high is not tried, because the bench cannot hit that window reliably from the AXI port. ``START`` and ``CORE_RESET`` in one write covers the refusal.
 
-Open items stand in ``tb/pending`` with the failing run, the expected and the received value.
+Open items of the bench stand in ``signoff/pending`` with the failing run, the expected and the received value.
 
 Mutants
 -------
