@@ -1,4 +1,4 @@
-# cabac_dec: make tech synth floorplan pdn place, make flow-check, make eqcheck
+# cabac_dec: make tech synth floorplan pdn place, make flow-check, make equivalence
 
 TOP := cabac_dec
 DESIGN_JSON ?= design.json
@@ -15,7 +15,7 @@ MACRO_VIEWS := $(wildcard $(PLATFORM)/lef/fakeram*.lef $(PLATFORM)/lib/NLDM/fake
 
 include tools/tools.mk
 
-.PHONY: all tech synth floorplan pdn global_place place picture flow-check eqcheck ci FORCE
+.PHONY: all tech synth floorplan pdn global_place place picture flow-check equivalence ci FORCE
 all: place
 
 tech: $(BUILD)/tech/macros.txt
@@ -84,7 +84,7 @@ flow-check: $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 	python3 checks/no_withdrawn_macro.py $(BUILD)/tech/macros.txt $(BUILD)/synth/$(TOP).v $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 	@$(RUN_TARGET_CHECK)
 
-eqcheck: $(BUILD)/$(CHECK_STAGE)/$(TOP).def
+equivalence: $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 	@$(RUN_EQCHECK)
 
 ci:

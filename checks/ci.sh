@@ -40,7 +40,7 @@ step function signoff_partial build/ci/function.log signoff/cabac_dec.toml -j "$
   --only lock,design,bench,mutants --out build/ci/signoff-function
 step flow make NUM_THREADS="$threads" global_place
 step flow-check make flow-check
-step equivalence make eqcheck
+step equivalence make equivalence
 step early signoff_partial build/ci/early.log signoff/cabac_dec.toml -j "$threads" \
   --early build/flow/global_place/cabac_dec.def --out build/ci/signoff-early
 

@@ -59,7 +59,7 @@ The tree stage needs a slew bound on the builder, which has not been tried.
 
 The rtl check ran while the CI rehearsal and a second flow shared the machine, and its RTL reader was killed by the kernel's out-of-memory killer.
 It was not rerun alone.
-The synthesized netlist's equivalence (eqcheck in CI, ``equiv`` here) and the bench on both netlists (``gatesim``) passed.
+The netlist's equivalence with the RTL (``make equivalence`` in CI, ``equiv`` here) and the bench on both netlists (``gatesim``) passed.
 
 Second pass
 -----------
