@@ -7,4 +7,4 @@ place-5,power_grid_density.rst,3c55edf,place,-0.232,-58.085,-0.009,0,,8256.4,568
 place-6,power_grid_density.rst,3c55edf,place,-0.224,-57.041,-0.009,0,,8275.7,56964,18.5
 place-7,power_grid_density.rst,3c55edf,place,-0.231,-66.248,-0.009,0,,8256.6,56762,14.9
 signoff-1,signoff_first_pass.rst,191e9e8,final,0.033,0.000,-0.023,0,0,9336.8,67526,19.2
-signoff-2,signoff_first_pass.rst,93a6838,final,,,,0,,,,
+signoff-2,signoff_first_pass.rst,93a6838,final,0.032,0.000,0.003,0,,,,

@@ -81,5 +81,11 @@ With the port buffers, the flow was run again into ``build/flow2`` and judged by
    * - structure, crossings
      - fail
      - pass
+   * - setup and hold, worst
+     - +33 ps, -23 ps
+     - +32 ps, +2.6 ps
+   * - clock-pin slew at TT
+     - 82.6 ps on 19 pins
+     - 65.4 ps on 57 pins, still over 60 ps
 
 The whole run was not repeated after these fixes, so ``runs/signoff.csv`` holds no recorded figures yet.
