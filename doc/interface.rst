@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - Register clock, 2.5 ns, rising edges on every other rising edge of ``core_clk``
+     - Register clock, 2.5 ns, rising edges on every other rising edge of ``core_clk``, within 50 ps of it at the ports
    * - ``rst_n``
      - in
      - 1
@@ -91,7 +91,9 @@ After ``rst_n`` rises, the first access on every port is accepted in the first c
 A write of 1 to ``CTRL.CORE_RESET`` resets the core domain alone for 8 ``core_clk`` cycles.
 It aborts the running substream, clears ``BUSY`` and ``DONE``, drops a start that the core has not yet taken, and drops all that is in flight, in the aligner, the engine, the FIFO, the debinarizer and both output registers.
 The register file, the AXI port and the performance counters keep their state.
-After a core reset the first syntax word is an abort word (type ``0x9``), so that the neighbour can drop a group header whose coefficient word was lost.
+After a core reset the first syntax word is an abort word (type ``0x9``).
+A coefficient word never transfers before its group header (see below), so the items left unpaired by a core reset are always group headers, and the neighbour drops every header without a coefficient word when the abort word arrives.
+No coefficient word of the aborted substream follows the abort word.
 The host must flush the stream channel before it starts the next substream, because ``bs_ready`` stays low until then and a word held on ``bs_data`` would otherwise be taken as the new substream's first word.
 
 While a domain is in reset, ``bs_ready``, ``syn_valid`` and ``coef_valid`` are low for the core domain, and ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low for the configuration domain.
@@ -275,6 +277,8 @@ Positions are in luma samples for luma and for CU, PU and TU words, and in chrom
 
 Words leave in decoding order: a CTU word at each CTU, its SAO words (one for each component whose SAO syntax is present), then for each CU a CU word, its PU words (an intra CU has one intra PU word, after ``intra_chroma_pred_mode``; an inter CU has an inter PU word for each partition, each followed by an MVD word for each list whose MVD is coded), and a TU word at each transform unit, before its residuals.
 Each residual sends its coded groups, those with at least one non-zero level, in decoding order (from the last group to group 0), each as a group header on ``syn_data`` and a coefficient word on ``coef_data``.
+``coef_valid`` rises for a group's coefficient word only after the group's header has transferred on ``syn_data``, at the earliest in the second cycle after that transfer, so the neighbour never holds a coefficient word without its header.
+While ``syn_ready`` is low the coefficient port therefore waits too.
 Luma groups come before Cb and Cb before Cr; for a 4x4 chroma residual that follows the fourth 4x4 luma block the TU word of that fourth block carries the chroma bits.
 A skipped CU has a CU word and one inter PU word with ``merge_flag`` 1.
 The end word closes the substream.
