@@ -497,6 +497,8 @@ Clocks, reset and modes
 
 Both clocks come from one source outside the block, and every rising edge of ``cfg_clk`` meets a rising edge of ``core_clk`` at the ports.
 The constraints therefore time the two domains together, and every path between them is a single 1.25 ns cycle whose slack depends on the balance of the two clock trees.
+The chip must bring the two clock ports within 50 ps of each other at every corner, because separate branches of the chip's tree feed them and the block's own timing cannot see that skew.
+The constraints add those 50 ps to the setup and hold uncertainty of every path between the clocks (90 ps setup into ``core_clk``, 125 ps into ``cfg_clk``, 58 ps hold both ways).
 There is no asynchronous clock and no clock-domain crossing other than the reset pin.
 A start reaches the core as a toggle, so that the core sees it once although the configuration domain holds it for two core cycles.
 
