@@ -78,11 +78,16 @@ foreach inst [$block getInsts] {
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -no_timing
 
-# Each macro takes the core_clk leaf net whose buffer stands nearest its clock pin.
+# Macro clocks
+# A macro's clock pin is about 25 fF, as much as 40 register pins, so hung on a leaf
+# net it slows that leaf's edges beyond the slew limit. Each macro therefore gets a
+# buffer of its own, driven from the net that feeds the leaf buffer nearest its pin,
+# and so is clocked one buffer down like the registers beside it.
 set leaves [leaf_nets core_clk]
 if {![llength $leaves]} {
     fail "cts: core_clk has no leaf nets"
 }
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach pin $macro_pins {
     lassign [$pin getAvgXY] found x y
     set best ""
@@ -94,8 +99,18 @@ foreach pin $macro_pins {
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts "cts: [[$pin getInst] getName]/clk on [$best getName], [format %.1f [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]] um from its buffer"
+    set leaf_buffer [[driver_of $best] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    if {$parent eq "NULL"} {
+        fail "cts: leaf buffer [$leaf_buffer getName] has no input net"
+    }
+    set macro [$pin getInst]
+    $pin connect $parent
+    set macro_pin [get_pins -of_objects [get_cells [$macro getName]] -filter "name==clk"]
+    set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $macro_pin \
+        -location [list [expr {($x - 2 * $dbu) / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name macro_clkbuf -net_name macro_clknet]
+    puts "cts: [$macro getName]/clk behind its own buffer on [$parent getName], beside leaf [$best getName]"
 }
 
 # Repair behind the tree
