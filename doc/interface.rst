@@ -102,8 +102,10 @@ Substream input
 ---------------
 
 A substream is the slice data of one slice segment: the bytes of ``slice_segment_data()`` after the slice header's byte alignment, with emulation prevention bytes already removed by the host.
+The block takes every byte as slice data, so a 0x03 byte after two zero bytes is decoded like any other, and the stream channel must not pass the NAL unit's bytes unchanged.
 The host writes the parameters, the substream's length in bytes (``SUBSTREAM_BYTES``) and then ``CTRL.START``.
 ``bs_ready`` rises after the start and the block accepts exactly ``ceil(SUBSTREAM_BYTES / 16)`` words, the last one padded with any value.
+The substream's first byte is byte 0 of its first word, and the block never takes a word of the next substream before that substream's start.
 Words left after the end of the slice segment has been decoded are accepted and dropped.
 
 Registers
