@@ -74,7 +74,9 @@
       "+test=pin_reset +seed=6",
       "+test=core_reset +seed=7",
       "+test=regs +seed=8",
-      "+test=fifo_full +seed=9"
+      "+test=fifo_full +seed=9",
+      "+test=pairing +seed=12",
+      "+test=boundary +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
