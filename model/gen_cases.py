@@ -343,6 +343,57 @@ class ForcedGenerator(MispredictingGenerator):
     pass
 
 
+def remaining_mode(mode, candidates):
+    """rem_intra_luma_pred_mode that gives a mode outside the candidate list."""
+    rem = mode - sum(1 for c in candidates if c < mode)
+    check = rem
+    for c in sorted(candidates):
+        if check >= c:
+            check += 1
+    assert check == mode
+    return rem
+
+
+class ChromaMissGenerator(Generator):
+    """Gives the forced corner CU a luma mode of 10 or 26 that the engine predicts right, and the chroma mode
+    of the same direction, so the chroma mode becomes 34 and both chroma residuals are predicted wrong."""
+
+    corner_mode = None
+
+    def c_intra_luma_mode(self, plan, candidates, index):
+        if index == 0:
+            self.corner_mode = None
+        if plan[1] == "chroma_miss":
+            for mode in self.rng.sample((10, 26), 2):
+                if mode not in candidates:
+                    self.corner_mode = mode
+                    return remaining_mode(mode, candidates)
+        return super().c_intra_luma_mode(plan, candidates, index)
+
+    def c_intra_chroma_pred_mode(self, luma):
+        if self.corner_mode is not None and luma == self.corner_mode:
+            return 1 if luma == 26 else 2
+        return super().c_intra_chroma_pred_mode(luma)
+
+
+def force_last_cu_chroma_miss():
+    """Every CTU ends on an intra 8x8 CU whose chroma residuals are replayed."""
+    corner_cu = force_last_cu_intra(False, 0.0)
+
+    def override(gen, name, info):
+        if name == "intra_luma_plan" and info["index"] == 0 \
+                and (info["x0"], info["y0"]) == corner_of(gen.p, info["x0"], info["y0"]):
+            return (0, "chroma_miss")
+        return corner_cu(gen, name, info)
+
+    return override
+
+
+def corner_of(p, x, y):
+    ctb = p.ctb_size
+    return (((x >> p.log2_ctb) << p.log2_ctb) + ctb - 8, ((y >> p.log2_ctb) << p.log2_ctb) + ctb - 8)
+
+
 # the cases
 
 def base_params(**changes):
@@ -413,6 +464,16 @@ def case_ctb(log2_ctb, seed):
     return [(p, gen, False)]
 
 
+def case_ctb_replay(log2_ctb, seed, width, height):
+    p = base_params(slice_type=SLICE_P, slice_qp=30, max_num_merge_cand=3, log2_ctb=log2_ctb, log2_min_cb=3,
+                    log2_min_tb=2, log2_max_tb=min(5, log2_ctb), max_th_depth_intra=1, max_th_depth_inter=1,
+                    width=width, height=height)
+    ctus = p.width_ctbs * p.height_ctbs
+    gen = ChromaMissGenerator(seed, p, ctus, {"split": [0.6, 0.5, 0.4], "intra": 0.15, "skip": 0.5,
+                                              "density": {True: 0.4, False: 0.3}}, force_last_cu_chroma_miss())
+    return [(p, gen, False)]
+
+
 def case_dependent():
     p = base_params(slice_type=SLICE_P, slice_qp=28, max_num_merge_cand=4, num_ref_idx_l0_minus1=1,
                     slice_sao_luma_flag=1, slice_sao_chroma_flag=1, sign_data_hiding=1, log2_ctb=5, log2_min_cb=3,
@@ -447,6 +508,8 @@ CASES = {
     "ctb16": lambda: case_ctb(4, 72),
     "dependent": case_dependent,
     "features": case_features,
+    "ctb32_replay": lambda: case_ctb_replay(5, 81, 160, 128),
+    "ctb16_replay": lambda: case_ctb_replay(4, 82, 112, 64),
 }
 
 
@@ -462,6 +525,15 @@ def residual_starts(substreams):
                 byte = ((record >> 15) << 7) | (record & 0x7F)
                 found.add((byte >> 6, (byte >> 4) & 3, (byte >> 2) & 3))
     return found
+
+
+def last_residuals(substream):
+    """cIdx and replay of the last residual of each CTU, 0 and False when it was not speculated."""
+    speculations = iter(substream.speculations)
+    last = {}
+    for ctu, speculated, replay in substream.residuals:
+        last[ctu] = (next(speculations)["c_idx"], replay) if speculated else (0, False)
+    return last
 
 
 def requirements(name, substreams):
@@ -491,6 +563,11 @@ def requirements(name, substreams):
             last[ctu] = speculated
         if not all(last.get(ctu) for ctu in range(0, substreams[0].ctu_count, 2)):
             missing.append("every even CTU ending on a speculated residual")
+    if name in ("ctb32_replay", "ctb16_replay"):
+        ends = last_residuals(substreams[0])
+        missed = [ctu for ctu, (c_idx, replay) in ends.items() if c_idx and replay]
+        if len(missed) < 0.75 * substreams[0].ctu_count:
+            missing.append("three quarters of the CTUs ending on a replayed chroma residual")
     if name == "features":
         sao = syntax_words(substreams, 0xA)
         types = {((w >> 58) & 3, (w >> 56) & 3) for w in sao}

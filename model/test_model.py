@@ -110,7 +110,7 @@ def test_committed_cases():
 def test_regenerated_case():
     import gen_cases
     from cabac_model import write_case
-    for name in ("small", "mispredict"):
+    for name in ("small", "mispredict", "ctb16_replay"):
         with tempfile.TemporaryDirectory() as folder:
             write_case(folder, gen_cases.build(name), name)
             for file in ("job.hex", "stream.hex", "syn.hex", "coef.hex", "records.hex"):
