@@ -76,7 +76,10 @@
       "+test=regs +seed=8",
       "+test=fifo_full +seed=9",
       "+test=pairing +seed=12",
-      "+test=boundary +seed=13"
+      "+test=boundary +seed=13",
+      "+test=padding +seed=14",
+      "+test=ctb +seed=15 +case=ctb32_replay",
+      "+test=ctb +seed=16 +case=ctb16_replay"
     ]
   },
   "spec": "doc/specification.rst",
