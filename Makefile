@@ -111,8 +111,16 @@ tables:
 model-test:
 	python3 model/test_model.py
 
-# Sign-off of the routed block: the sign-off command, then the project's own checks
+# Unit benches of the aligner, engine, FIFO, debinarizer, ports and register file
+.PHONY: unit
+unit:
+	tb/unit/run_units.sh $(BUILD)/unit $(THREADS)
+
+# Sign-off of the routed block: the sign-off command, then the project's own checks.
+# SIGNOFF_ARGS takes further options, such as --record for a run whose figures are kept.
+SIGNOFF_ARGS ?=
 signoff: final views
-	signoff run signoff/cabac_dec.toml -j $(THREADS); status=$$?; \
+	signoff run signoff/cabac_dec.toml -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) own-checks OWN_STAGE=final; own=$$?; \
-	exit $$(( status != 0 || own != 0 ))
+	$(MAKE) unit; unit=$$?; \
+	exit $$(( status != 0 || own != 0 || unit != 0 ))
