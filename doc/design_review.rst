@@ -59,3 +59,28 @@ The last column names the test or run that covers it.
      - medium
      - No change to the 3% limit: the M9 straps are the supply pins that the chip's grid continues, and the drop above them belongs to the chip. The added power makes the check conservative. Gating idle bank clocks stays an option.
      - Sign-off ``ir`` at the workload's power, with the drop under the FIFO row reported.
+   * - DR10
+     - Nothing marks where a substream starts and ends on the 128-bit stream. An aligner that reads ahead takes the next substream's first word before the terminate bin, and one that waits for a full window never releases the last bins when nothing follows.
+     - high
+     - Each substream starts at byte 0 of a new word, and its length stands in ``SUBSTREAM_BYTES``. The block takes exactly ``ceil(SUBSTREAM_BYTES / 16)`` words, shows the last bits once all have arrived, and takes and drops the words after the decoded end before it sends the end word. The last part was missing from the RTL, so a substream with a padding word was reported done with a word still due, and the RTL was changed.
+     - ``boundary`` run (next substream's first word held right behind the last one), ``padding`` run (whole padding words, early and late), ``trailing`` run.
+   * - DR11
+     - ``syn_ready`` low and ``coef_ready`` high: group G's coefficient word leaves while its header waits in the syntax packer, and a core reset then drops the header. The neighbour pairs the next substream's first header with G's coefficients and stays one group off.
+     - high
+     - ``coef_valid`` rises for a group's word only after its header has transferred on ``syn_``, so the items left unpaired by a reset are always headers, which the abort word drops. Stated in the interface, and the coefficient port changed.
+     - Pairing monitor in every bench run, ``pairing`` run (core reset while headers wait), output unit bench. Before the change every run failed the monitor.
+   * - DR12
+     - The two clock ports are fed by separate branches of the chip's tree, so their edges can be 30 ps or more apart. A crossing closed at 0 ps hold slack inside the block then fails on the chip, and block sign-off cannot show it.
+     - medium
+     - The interface bounds the skew between the clock ports to 50 ps, and both modes' constraints add it to the setup and hold uncertainty of every path between the clocks. On the routed layout of run signoff-2 this showed 136 hold misses at SS (worst -22 ps) and 186 at FF (-43.5 ps), which the next layout repairs.
+     - Sign-off ``slack`` in both modes at SS, TT and FF (run ``skew-check`` before the fix, then the whole sign-off run).
+   * - DR13
+     - With CTBs of 32 or 16 several CTUs share a line-buffer word. A replay into a CTU's last TU after the engine has already ended that CTU and read the next word would leave the next word in the flops, and the re-decoded CTU would write wrong columns.
+     - high
+     - No change needed: a checkpoint saves the sequencer's whole position state, which includes the above-row flags read from the line buffer, so a replay restores the word as the CTU had it. The waiting write is dropped on the replay and made again.
+     - ``ctb32_replay`` and ``ctb16_replay`` cases: the engine unit bench counts replays that restore into a CTU already ended after the next CTU's read (33 and 50 with slow releases) and checks every line-buffer write, and two bench runs decode both cases with random output traffic.
+   * - DR14
+     - The plan does not say who removes emulation prevention bytes. If the stream channel passes NAL bytes, every bin after a 0x03 is wrong, and tests written by the project's own encoder cannot show it.
+     - medium
+     - The interface states that the host removes them and that the block takes every byte as slice data.
+     - Aligner unit bench with 00 00 03 sequences at every byte offset.

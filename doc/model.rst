@@ -24,7 +24,7 @@ How it is built
    * - ``model/cabac_encoder.py``
      - the arithmetic encoder and the round trip of a generated case through the decoder
    * - ``model/gen_cases.py``
-     - the syntax generator, the eight cases and the check that each case still covers what it is for
+     - the syntax generator, the ten cases and the check that each case still covers what it is for
    * - ``model/rate_budget.py``
      - the cycle estimate behind the rate budget
    * - ``model/test_model.py``
@@ -148,6 +148,22 @@ Cycles are the estimate of ``model/rate_budget.py`` with an 8-cycle release roun
      - 68
      - 21
      - 2,958
+   * - ``ctb32_replay``
+     - P slice, 160x128, 32x32 CTBs, 20 CTUs, each ending in an intra 8x8 CU whose two 4x4 chroma residuals are mispredicted
+     - 8,350
+     - 418
+     - 76.1 / 23.6 / 0.24
+     - 170
+     - 64
+     - 8,261
+   * - ``ctb16_replay``
+     - the same with 16x16 CTBs, 112x64, 28 CTUs
+     - 3,554
+     - 127
+     - 73.1 / 26.1 / 0.79
+     - 128
+     - 59
+     - 3,910
    * - ``dependent``
      - P slice, 128x96, 32x32 CTBs, CTUs 0 to 5 then a dependent segment from CTU 6 (mid-row), SAO on
      - 6,534

@@ -48,6 +48,7 @@ Checks in every run
 * Each syntax and coefficient word equals the next expected word of its channel. A mismatch prints the channel, the index, the expected and the received word.
 * No word arrives beyond the current substream's count, and at ``DONE`` both channels have sent exactly the substream's words and the source has delivered exactly its stream words. A stream word taken beyond ``ceil(SUBSTREAM_BYTES / 16)`` is an error.
 * Output handshakes: valid and data hold until the transfer, and neither valid nor data is unknown after reset.
+* Pairing: each coefficient word pairs with the oldest group header that has no word yet, and ``coef_valid`` must not be high in a cycle before that header has transferred. The abort word drops the headers left without a word, and an end word with such headers is an error. Early words are reported once for each stretch, with how late their headers came.
 * AXI handshakes: ``s_axi_awready`` and ``s_axi_wready`` stay low after their own transfer until the response is accepted, a response holds while its ready is low, no response comes without a request, every response is OKAY, and no ready or valid is unknown after reset.
 * After each write of the parameter registers, each register reads back the written value in its implemented bits.
 * ``STATUS`` shows ``BUSY`` set and ``DONE`` clear on the first read after a start, and exactly ``DONE`` once the substream has ended.
@@ -57,7 +58,7 @@ Checks in every run
 
 A run passes only if its last line is ``BENCH PASS``.
 Otherwise it prints ``BENCH FAIL`` with the number of errors and the first of them, each error having been printed with its cycle as it happened.
-The run stops at the twentieth error.
+The run stops at the twentieth error, or at the count that ``+max_errors=N`` gives.
 
 Runs
 ----
@@ -115,6 +116,22 @@ Seeds drive every random pattern through the bench's own generator, so a run rep
      - ``small``
      - DR1, DR4
      - See below.
+   * - ``+test=pairing +seed=12``
+     - ``intra``
+     - DR11
+     - ``syn_ready`` is held low for long stretches in residual data while ``coef_ready`` stays high, so group headers wait in the block while their words could leave. ``CTRL.CORE_RESET`` is written inside such a stretch, and the case is then decoded again in full.
+   * - ``+test=boundary +seed=13``
+     - ``small``, ``mispredict``, ``features``, ``dependent``
+     - DR10
+     - Each substream's first stream word is offered right behind the previous one's last and held until its start. Each case runs with its own ``SUBSTREAM_BYTES`` and again rounded up to a multiple of 16. The bench counts the stream transfers of every substream against ``ceil(SUBSTREAM_BYTES / 16)``, checks that the first word is taken only after the start, and that the end word and ``DONE`` come with nothing behind the last substream.
+   * - ``+test=padding +seed=14``
+     - ``small``, ``mispredict``, ``dependent``
+     - DR10
+     - ``SUBSTREAM_BYTES`` reaches past the decoded data by one word of zeros, by 20 words of ``00 00 03`` (more than the aligner holds), by a few bytes that add no word, and by 12 words and 5 bytes of ones offered only after the outputs have been quiet for 300 cycles. The next substream's first word waits behind the padding. Every padding word must be taken, the end word must come only after the last of them, and in the late pass ``STATUS`` must show busy and no end word while the padding is held back.
+   * - ``+test=ctb +seed=15 +case=ctb32_replay``, ``+test=ctb +seed=16 +case=ctb16_replay``
+     - ``ctb32_replay``, ``ctb16_replay``
+     - DR13
+     - Every CTU of these cases ends with a mispredicted 4x4 chroma residual, so replays reach back into a CTU that the engine has already ended, with random traffic on the outputs.
    * - ``+test=fifo_full +seed=9``
      - ``intra``
      - DR1
@@ -202,6 +219,30 @@ By hand, from the project's root, with the files of ``design.json`` (RTL, then t
 The four-state simulator takes the same list and plusargs and is used for the X checks.
 
 A few plusargs help when a run fails: ``+case=NAME`` decodes another case in the same procedure, ``+cases=DIR`` reads the cases from another folder (a copy with one word changed must fail), ``+traffic=steady`` or ``+traffic=random`` overrides the run's traffic, and ``+watchdog_cycles=N`` moves the watchdog.
+
+Unit benches
+------------
+
+``make unit`` builds each unit bench in Verilator and runs it (``tb/unit/run_units.sh``), 23 runs in about four minutes on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Runs
+     - What it checks
+   * - ``cabac_out_tb``
+     - one
+     - Both output ports with random valid and ready, group headers that come with their coefficient words as from the debinarizer, an abort word in the last reset cycle and end words. Every word arrives once and in order, and no coefficient word is valid before its header has transferred (DR11).
+   * - ``cabac_aligner_tb``
+     - seeds 1 to 3, and one that must fail
+     - Substreams with ``00 00 03 01``, ``00 00 03 00``, ``00 00 00 03``, ``00 00 03 03`` and ``00 00 03`` at all 16 byte offsets and across words, consumed at seven rates. The window must show exactly the bytes given (DR14), and the last bits of a substream must be shown with no further word. With ``+expect_removed=1`` the bench expects the 0x03 bytes removed and must fail.
+   * - ``cabac_engine_tb``
+     - every case, and the two replay cases with slow releases
+     - Records and line-buffer writes against the case's files. With ``+expect_line_replays=1`` it also counts the replays that restore into a CTU that the engine had already ended, after the next CTU's line-buffer read, and fails if there are none (DR13). In run ``unit`` of the replay cases, ``ctb32_replay`` had 33 such replays and ``ctb16_replay`` 50 with releases 20 cycles late. A copy of the engine that leaves the line-buffer flops alone on a replay fails both cases and passes the old ``ctb32`` and ``ctb16``.
+   * - ``cabac_bin_fifo_tb``, ``cabac_debin_tb``, ``cfg_unit_tb``, ``wrappers_tb``
+     - one to three
+     - FIFO banks and read latency, the debinarizer on three cases, the register file and core control, and the SRAM, clock gate and synchronizer wrappers.
 
 What is not covered
 -------------------
