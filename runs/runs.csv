@@ -8,3 +8,5 @@ place-6,power_grid_density.rst,3c55edf,place,-0.224,-57.041,-0.009,0,,8275.7,569
 place-7,power_grid_density.rst,3c55edf,place,-0.231,-66.248,-0.009,0,,8256.6,56762,14.9
 signoff-1,signoff_first_pass.rst,191e9e8,final,0.033,0.000,-0.023,0,0,9336.8,67526,19.2
 signoff-2,signoff_first_pass.rst,93a6838,final,0.032,0.000,0.003,0,,,,
+skew-check,clock_slew_and_port_skew.rst,93a6838,final,0.019,0.000,-0.043,0,,,,
+signoff-3,clock_slew_and_port_skew.rst,6a8e357,final,0.023,0.000,0.002,0,0,,,
