@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
-threads=${CI_THREADS:-8}
+threads=${CI_THREADS:-14}
+half=$(( threads > 1 ? threads / 2 : 1 ))
 
 step() {
   local name=$1
@@ -36,13 +37,34 @@ mkdir -p build/ci
 
 step model-test python3 model/test_model.py
 step tech make tech
-step function signoff_partial build/ci/function.log signoff/cabac_dec.toml -j "$threads" \
-  --only lock,design,bench,mutants --out build/ci/signoff-function
-step flow make NUM_THREADS="$threads" global_place
-step flow-check make flow-check
-step equivalence make equivalence
-step early signoff_partial build/ci/early.log signoff/cabac_dec.toml -j "$threads" \
+
+# The function checks and the flow share nothing, so they run side by side on half
+# the threads each; the function step's result is counted when it ends.
+(
+  signoff_partial build/ci/function.log signoff/cabac_dec.toml -j "$half" \
+    --only lock,design,bench,coverage,mutants --out build/ci/signoff-function > build/ci/function.out 2>&1
+  echo $? > build/ci/function.status
+) &
+function_job=$!
+function_start=$SECONDS
+
+step flow make THREADS="$half" global_place
+step flow-check make THREADS="$half" flow-check
+step equivalence make THREADS="$half" equivalence
+step early signoff_partial build/ci/early.log signoff/cabac_dec.toml -j "$half" \
   --early build/flow/global_place/cabac_dec.def --out build/ci/signoff-early
+
+echo "=== function: signoff --only lock,design,bench,coverage,mutants"
+wait "$function_job"
+cat build/ci/function.out
+if [ "$(cat build/ci/function.status 2>/dev/null)" = 0 ]; then
+  passed=$((passed + 1))
+  echo "=== function passed in $((SECONDS - function_start)) s"
+else
+  failed=$((failed + 1))
+  failures+=("function")
+  echo "=== function FAILED in $((SECONDS - function_start)) s"
+fi
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
