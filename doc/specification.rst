@@ -383,9 +383,9 @@ These rules came out of it, and the RTL keeps them:
 #. A slot freed by a release at one edge can be allocated from the next edge on. The test for a full checkpoint store uses the registered open count.
 #. A substream is done only when the debinarizer has passed the end record, no release is in flight and the engine has no open checkpoint.
 #. When a read and a write meet on one bank, the read wins, and the packer keeps the losing word and writes it later.
-#. The debinarizer requests a word only when the FIFO holds more words than it has requested and not yet received, and it owes at most two words (its input register and its working word).
-#. In the cycle in which the replay request is registered, the FIFO writes nothing, empties both packer word buffers (a word held back by a bank conflict too), sets the read pointer to the write pointer and clears the request, macro and read-register stages. The debinarizer clears its reads in flight and the words after the marker's word, and its credit covers the words it keeps.
-#. The request logic looks only at the registered mismatch, so a request made in the cycle of the compare is removed by the flush at edge 2.
+#. The debinarizer requests a word only when the FIFO holds more words than it has requested and not yet received, and it keeps the words in its input queue plus the reads it is owed below three. Its window holds two more words.
+#. In the cycle in which the replay request is registered, the FIFO writes nothing, empties both packer word buffers (a word held back by a bank conflict too), sets its write, read and request addresses to zero and clears the request, macro and read-register stages. The debinarizer clears its reads in flight and the words after the marker's word, and its credit covers the words it keeps.
+#. The request logic looks only at the registered mismatch, so no request is issued in the cycle of the compare, and nothing of an earlier request is left after edge 1.
 
 Bin FIFO
 --------
@@ -409,8 +409,9 @@ A read and a write that meet on one bank are decided for the read, and the packe
      - the word in the debinarizer's input register
 
 The packer writes a partial word, with padding records in the empty slots, in every cycle in which the engine hands it no record, and right after a marker or an end record, so the debinarizer never waits on records held in the packer.
-When the FIFO is empty, a word that the debinarizer requests before the packer has written it is taken from the packer's buffer into the read register on the normal edge 2, so the read keeps its three cycles.
-The protocol check also allows a bypass straight into the debinarizer's input register when the FIFO is empty, no read is in flight and the input register is free. It is not built, because on the workload the round trip is set by the words that the parser still has to take, not by the read.
+The read logic can also take a requested word that is still in a packer word buffer into the read register on the normal edge 2.
+The protocol model shows that this never happens: a word can be requested one edge after it closes, and it is written to its bank in that same cycle unless a read of the same bank wins, and such a read is always of a word four or more behind.
+A bypass straight into the debinarizer's input register is not built, because on the workload the round trip is set by the words that the parser still has to take, not by the read.
 
 A marker's round trip runs from the cycle in which it leaves the engine to the cycle in which ``spec_release`` or ``spec_replay`` is high.
 It takes at least 6 cycles: one to close the word, one for the request, three for the read and one for the compare register.
@@ -548,3 +549,4 @@ Open questions
 
 - The context table holds 186 entries, but the syntax that the block parses uses 154. The 32 others are allocated to range-extension and screen-content elements, which the block does not parse, so their flops are loaded at initialization and never read; synthesis may remove them. Whether to parse those elements or to shrink the table is for the product owner to decide.
 - Tiles, wavefronts and PCM are not parsed; the host must not start such a substream.
+- The FIFO's read from a packer word buffer is unreachable (see the Bin FIFO section), so its logic serves no function. It stays in the frozen RTL until a change of the FIFO is made for another reason.

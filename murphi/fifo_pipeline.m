@@ -1,69 +1,108 @@
--- Bin FIFO write packer, banks and 3-cycle read, one rule firing per core_clk cycle
+-- Bin FIFO word buffers, banks and 3-cycle read into the debinarizer's queue and window, one rule firing per core_clk cycle
 
 const
-  BANKS  : 4;
-  ROWS   : 2;    -- the design has 256
-  WORDS  : BANKS * ROWS;
-  BUFFERS: 2;    -- packer word buffers
-  CREDIT : 2;    -- words the debinarizer may have requested but not finished
-  SEQ    : 16;   -- ghost word numbers, more than the words the pipeline can hold
-  LATENCY: 3;
+  BANKS   : 4;
+  ROWS    : 2;    -- the design has 256
+  WORDS   : BANKS * ROWS;
+  BUFFERS : 2;    -- packer word buffers
+  QUEUE   : 3;    -- debinarizer input queue
+  WINDOW  : 2;    -- debinarizer window
+  HELD    : QUEUE + WINDOW;
+  LATENCY : 3;
+  SEQ     : 20;   -- ghost word numbers, above the 17 words that buffers, banks, reads and debinarizer hold
 
-  -- Broken variants, selected by the make targets ending in _fault
+  -- Broken variants, selected by make model-faults
   --   1 a write that meets a read on one bank wins, and the read waits
   --   2 a write that loses to a read is dropped instead of held
-  --   3 the bypass is taken with bank reads still in flight
+  --   3 the kept count ignores a word that the parser finishes in the compare cycle
   --   4 the flush leaves the bank reads in flight
-  --   5 the flush returns no credit for reads it drops
-  --   6 the debinarizer's empty test ignores its own pending request
-  --   7 the flush leaves the packer's held words
-  FAULT  : 0;
+  --   5 the flush returns no credit for the reads it drops
+  --   6 the request test ignores the request registered in the cycle before
+  --   7 the flush leaves the packer's word buffers
+  --   8 a mismatch keeps one word after the marker's word
+  --   9 a mismatch keeps only the words before the marker's word
+  FAULT   : 0;
 
 type
-  Addr : 0..WORDS-1;
-  Seq  : 0..SEQ-1;
-  Age  : 0..LATENCY+2;
+  Addr  : 0..WORDS-1;
+  Slot  : 0..BUFFERS-1;
+  Seq   : 0..SEQ;
+  Mark  : -1..SEQ;
+  Age   : 0..LATENCY+2;
+
+  -- Word numbers count from the next word that the parser finishes, so a
+  -- correct pipeline adds no states for them. stale is set by a flush on
+  -- every word behind the mismatched marker's word.
+  Entry : record
+    full  : boolean;
+    seq   : Seq;
+    stale : boolean;
+  end;
 
   Stage : record
-    valid : boolean;
-    seq   : Seq;
-    age   : Age;
+    valid  : boolean;
+    buffer : boolean;
+    slot   : Slot;
+    word   : Entry;
+    age    : Age;
   end;
 
 var
-  -- packer
-  buf     : array [0..BUFFERS-1] of Stage;
-  held    : 0..BUFFERS;
-  wseq    : Seq;
+  -- word buffers by address bit 0, then the banks
+  slot     : array [Slot] of Entry;
+  rptr     : Addr;
+  banked   : 0..WORDS;
+  buffered : 0..BUFFERS;
+  mem      : array [Addr] of Entry;
+  wseq     : Seq;
 
-  -- banks, with a ghost bit for a written word not yet read
-  mem     : array [Addr] of record
-              full : boolean;
-              seq  : Seq;
-            end;
-  wptr    : Addr;
-  rptr    : Addr;
-  count   : 0..WORDS;
-
-  -- read pipeline: request, macro address, read register, input register
-  req     : Stage;
-  macro   : Stage;
-  rdreg   : Stage;
-  din     : Stage;
+  -- read pipeline: request, macro address, read register
+  req      : Stage;
+  macro    : Stage;
+  rdreg    : Stage;
 
   -- debinarizer
-  work    : Stage;
-  credit  : 0..CREDIT;
-  rseq    : Seq;
+  queue    : array [0..QUEUE-1] of Entry;
+  queued   : 0..QUEUE;
+  window   : array [0..WINDOW-1] of Entry;
+  windowed : 0..WINDOW;
+  outstanding : 0..QUEUE;
 
-  -- replay: mismatch in the debinarizer, then the request at the FIFO
-  mismatch: boolean;
-  flush   : boolean;
+  -- replay: spec_replay and the kept count, registered together
+  mismatch : boolean;
+  keep     : 0..HELD;
 
-procedure empty(var s : Stage);
+  -- ghosts: the number of the last mismatched marker's word while it is held,
+  -- and a mismatch that met a finished word
+  mark     : Mark;
+  shifted  : boolean;
+
+procedure empty_entry(var e : Entry);
+begin
+  undefine e;
+  e.full := false;
+end;
+
+procedure empty_stage(var s : Stage);
 begin
   undefine s;
   s.valid := false;
+end;
+
+procedure make_stale(var e : Entry);
+begin
+  if e.full then
+    e.stale := true;
+    undefine e.seq;
+  end;
+end;
+
+procedure renumber(var e : Entry);
+begin
+  if e.full & !e.stale then
+    assert e.seq > 0 "word consumed out of order, twice or after a flush";
+    e.seq := e.seq - 1;
+  end;
 end;
 
 function bank(a : Addr) : 0..BANKS-1;
@@ -71,223 +110,352 @@ begin
   return a % BANKS;
 end;
 
-function occupancy() : 0..5;
-var n : 0..5;
+function head() : Addr;
+begin
+  return (rptr + banked) % WORDS;
+end;
+
+function free_slots() : 0..BUFFERS;
+var n : 0..BUFFERS;
+begin
+  n := 0;
+  for s : Slot do
+    if !slot[s].full then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- held words: the window first, then the queue
+function held_stale(index : 0..HELD-1) : boolean;
+begin
+  if index < windowed then
+    return window[index].stale;
+  end;
+  return queue[index - windowed].stale;
+end;
+
+function held_seq(index : 0..HELD-1) : Seq;
+begin
+  if index < windowed then
+    return window[index].seq;
+  end;
+  return queue[index - windowed].seq;
+end;
+
+function in_flight() : 0..QUEUE;
+var n : 0..QUEUE;
 begin
   n := 0;
   if req.valid then n := n + 1; end;
   if macro.valid then n := n + 1; end;
   if rdreg.valid then n := n + 1; end;
-  if din.valid then n := n + 1; end;
-  if work.valid then n := n + 1; end;
   return n;
 end;
 
 function drained() : boolean;
 begin
-  return held = 0 & count = 0 & occupancy() = 0 & credit = CREDIT
-         & !mismatch & !flush;
+  return buffered = 0 & free_slots() = BUFFERS & banked = 0 & in_flight() = 0
+         & queued = 0 & windowed = 0 & outstanding = 0 & !mismatch;
 end;
 
 startstate "reset"
-  for i := 0 to BUFFERS - 1 do
-    empty(buf[i]);
+  for s : Slot do
+    empty_entry(slot[s]);
   end;
-  held := 0;
-  wseq := 0;
-  for a : Addr do
-    undefine mem[a];
-    mem[a].full := false;
-  end;
-  wptr := 0;
   rptr := 0;
-  count := 0;
-  empty(req);
-  empty(macro);
-  empty(rdreg);
-  empty(din);
-  empty(work);
-  credit := CREDIT;
-  rseq := 0;
+  banked := 0;
+  buffered := 0;
+  for a : Addr do
+    empty_entry(mem[a]);
+  end;
+  wseq := 0;
+  empty_stage(req);
+  empty_stage(macro);
+  empty_stage(rdreg);
+  for i := 0 to QUEUE - 1 do
+    empty_entry(queue[i]);
+  end;
+  queued := 0;
+  for i := 0 to WINDOW - 1 do
+    empty_entry(window[i]);
+  end;
+  windowed := 0;
+  outstanding := 0;
   mismatch := false;
-  flush := false;
+  undefine keep;
+  mark := -1;
+  shifted := false;
 end;
 
--- one core_clk cycle; inputs are the engine's new word, the debinarizer
--- finishing its word and a mismatch on a marker in that word
+-- One core_clk cycle. Inputs: words the packer closes, the parser finishing
+-- the first window word, and a mismatch on a marker in held word marker
+-- (window first, then queue; HELD means none).
 
-ruleset engine_word : boolean; finish : boolean; wrong : boolean do
+ruleset closes : 0..BUFFERS; finish : boolean; marker : 0..HELD do
   rule "cycle"
-    (!engine_word | held < BUFFERS)
-    & (!finish | (work.valid & !mismatch & !flush))
-    & (!wrong | (work.valid & !finish & !mismatch & !flush))
+    closes <= free_slots()
+    & (!finish | (windowed > 0 & !mismatch))
+    & (marker = HELD
+       | (!mismatch & marker < windowed + queued
+          & !held_stale(marker) & held_seq(marker) > mark))
   ==>
   var
-    dropping   : boolean;
-    conflict   : boolean;
-    read_issue : boolean;
-    bypass     : boolean;
-    write      : boolean;
-    request    : boolean;
-    din_free   : boolean;
-    in_flight  : boolean;
-    landing    : Stage;
-    next_req   : Stage;
-    next_macro : Stage;
-    next_rdreg : Stage;
-    next_din   : Stage;
-    next_work  : Stage;
+    flush       : boolean;
+    start_head  : Addr;
+    start_fill  : Addr;
+    conflict    : boolean;
+    read_issue  : boolean;
+    buffer_read : boolean;
+    bank_read   : boolean;
+    write       : boolean;
+    lose        : boolean;
+    request     : boolean;
+    landing     : boolean;
+    count       : 0..HELD;
+    next_req    : Stage;
+    next_macro  : Stage;
+    next_rdreg  : Stage;
   begin
-    dropping := mismatch | flush;
+    flush := mismatch;
+    start_head := head();
+    start_fill := (start_head + buffered) % WORDS;
 
-    -- bank port arbitration, read first
-    read_issue := req.valid;
-    conflict := req.valid & held > 0 & bank(rptr) = bank(wptr) & count < WORDS & !flush;
-    if conflict & FAULT = 1 then
-      read_issue := false;
-    end;
+    -- bank port, read first
+    conflict := req.valid & !flush & banked > 0 & buffered > 0 & banked < WORDS
+                & bank(rptr) = bank(start_head);
+    read_issue := req.valid & !flush & !(conflict & FAULT = 1);
+    buffer_read := read_issue & banked = 0;
+    bank_read := read_issue & banked > 0;
+    write := buffered > 0 & !flush & !buffer_read & banked < WORDS
+             & !(bank_read & bank(rptr) = bank(start_head));
+    lose := conflict & FAULT = 2;
 
-    -- bypass around the banks into the input register
-    din_free := !din.valid | (!dropping & (!work.valid | finish));
-    in_flight := req.valid | macro.valid | rdreg.valid;
-    if FAULT = 3 then
-      in_flight := false;
-    end;
-    bypass := held > 0 & count = 0 & credit > 0 & !in_flight & din_free
-              & !dropping;
-
-    write := held > 0 & !bypass & count < WORDS & !flush
-             & !(read_issue & bank(rptr) = bank(wptr));
-
-    -- debinarizer request, only for a word known to be in the banks
+    -- debinarizer request, against words closed and not yet read
     if FAULT = 6 then
-      request := count > 0;
+      request := banked + buffered > 0;
     else
-      request := count > (req.valid ? 1 : 0);
+      request := banked + buffered > (req.valid ? 1 : 0);
     end;
-    request := request & credit > 0 & !dropping & (!req.valid | read_issue);
+    request := request & !mismatch & queued + outstanding < QUEUE
+               & (!req.valid | read_issue);
 
-    -- read pipeline
-    empty(next_req);
+    -- read register, sampled before this edge writes any buffer
+    empty_stage(next_rdreg);
+    if macro.valid then
+      next_rdreg := macro;
+      next_rdreg.age := macro.age + 1;
+      if macro.buffer then
+        assert slot[macro.slot].full "read with no word stored";
+        next_rdreg.word := slot[macro.slot];
+      end;
+    end;
+
+    -- macro stage
+    empty_stage(next_macro);
+    if buffer_read then
+      assert buffered > 0 "read with no word stored";
+      next_macro.valid := true;
+      next_macro.buffer := true;
+      next_macro.slot := start_head % BUFFERS;
+      next_macro.age := req.age + 1;
+    elsif bank_read then
+      assert mem[rptr].full "read with no word stored";
+      next_macro.valid := true;
+      next_macro.buffer := false;
+      next_macro.word := mem[rptr];
+      next_macro.age := req.age + 1;
+      empty_entry(mem[rptr]);
+    end;
+
+    empty_stage(next_req);
     if request then
       next_req.valid := true;
       next_req.age := 0;
-    elsif req.valid & !read_issue then
+    elsif req.valid & !read_issue & !flush then
       next_req := req;
       next_req.age := req.age + 1;
     end;
 
-    empty(next_macro);
-    if read_issue then
-      assert mem[rptr].full "read of a bank entry that holds no word";
-      next_macro.valid := true;
-      next_macro.seq := mem[rptr].seq;
-      next_macro.age := req.age + 1;
-      undefine mem[rptr];
-      mem[rptr].full := false;
-      rptr := (rptr + 1) % WORDS;
-      count := count - 1;
-    end;
-
-    empty(next_rdreg);
-    if macro.valid then
-      next_rdreg := macro;
-      next_rdreg.age := macro.age + 1;
-    end;
-
-    -- input register and working word
-    empty(landing);
-    if rdreg.valid then
-      landing := rdreg;
-      landing.age := rdreg.age + 1;
-      assert landing.age <= LATENCY "FIFO read takes more than 3 cycles";
-    end;
-    if bypass then
-      assert !landing.valid "bypass and bank read land together";
-      landing := buf[0];
-      landing.age := 1;
-    end;
-
-    next_work := work;
-    if finish then
-      empty(next_work);
-      credit := credit + 1;
-    end;
-    next_din := din;
-    if !dropping & !next_work.valid & din.valid then
-      assert din.seq = rseq "word consumed out of order, twice or after a flush";
-      next_work := din;
-      rseq := (rseq + 1) % SEQ;
-      empty(next_din);
-    end;
-    if landing.valid & !dropping then
-      assert !next_din.valid "word lands on a full input register";
-      next_din := landing;
-    end;
-
-    -- packer
-    if write then
-      assert !mem[wptr].full "write over a word not yet read";
-      mem[wptr].full := true;
-      mem[wptr].seq := buf[0].seq;
-      wptr := (wptr + 1) % WORDS;
-      count := count + 1;
-    end;
-    if write | bypass | (conflict & FAULT = 2) then
-      for i := 0 to BUFFERS - 2 do
-        buf[i] := buf[i + 1];
+    -- packer closes words into free buffers
+    for i := 0 to BUFFERS - 1 do
+      if i < closes then
+        assert !slot[(start_fill + i) % BUFFERS].full "word closed into a full buffer";
+        slot[(start_fill + i) % BUFFERS].full := true;
+        slot[(start_fill + i) % BUFFERS].seq := wseq;
+        slot[(start_fill + i) % BUFFERS].stale := false;
+        wseq := wseq + 1;
       end;
-      empty(buf[BUFFERS - 1]);
-      held := held - 1;
     end;
-    if engine_word then
-      buf[held].valid := true;
-      buf[held].seq := wseq;
-      buf[held].age := 0;
-      held := held + 1;
-      wseq := (wseq + 1) % SEQ;
+
+    -- bank write; a lost write still moves the head
+    if write then
+      assert !mem[start_head].full "write over a word not yet read";
+      mem[start_head] := slot[start_head % BUFFERS];
     end;
-    if request | bypass then
-      credit := credit - 1;
+    if write | lose then
+      empty_entry(slot[start_head % BUFFERS]);
     end;
+    if macro.valid & macro.buffer then
+      empty_entry(slot[macro.slot]);
+    end;
+
+    rptr := (rptr + (read_issue ? 1 : 0)) % WORDS;
+    banked := banked + (write | lose ? 1 : 0) - (bank_read ? 1 : 0);
+    buffered := buffered + closes - (write | lose | buffer_read ? 1 : 0);
+
+    -- word landing from the read register
+    landing := rdreg.valid & !mismatch;
+    if rdreg.valid then
+      assert rdreg.age + 1 <= LATENCY "FIFO read takes more than 3 cycles";
+    end;
+    if landing then
+      assert outstanding > 0 "word from the FIFO that was not requested";
+      assert queued < QUEUE "input queue overrun";
+    end;
+
+    -- compare register: kept words up to the marker's, less one if the window shifts now
+    if marker < HELD then
+      count := marker + 1;
+      if finish & FAULT != 3 then
+        count := count - 1;
+      end;
+      if FAULT = 8 & count < windowed + queued then
+        count := count + 1;
+      end;
+      if FAULT = 9 & count > 0 then
+        count := count - 1;
+      end;
+      keep := count;
+      mark := held_seq(marker);
+      shifted := finish;
+    end;
+
+    -- parser takes the first window word, then one queue word moves up
+    if finish then
+      assert !window[0].stale & window[0].seq = 0 "word consumed out of order, twice or after a flush";
+      for i := 0 to WINDOW - 2 do
+        window[i] := window[i + 1];
+      end;
+      empty_entry(window[WINDOW - 1]);
+      windowed := windowed - 1;
+    end;
+    if !mismatch & queued > 0 & windowed < WINDOW then
+      window[windowed] := queue[0];
+      windowed := windowed + 1;
+      for i := 0 to QUEUE - 2 do
+        queue[i] := queue[i + 1];
+      end;
+      empty_entry(queue[QUEUE - 1]);
+      queued := queued - 1;
+    end;
+    if landing then
+      queue[queued] := rdreg.word;
+      queued := queued + 1;
+    end;
+    outstanding := outstanding + (request ? 1 : 0) - (landing ? 1 : 0);
 
     req := next_req;
     macro := next_macro;
     rdreg := next_rdreg;
-    din := next_din;
-    work := next_work;
 
-    -- flush at the end of the cycle in which the replay request is seen
-    if flush then
-      if FAULT != 7 then
-        for i := 0 to BUFFERS - 1 do
-          empty(buf[i]);
-        end;
-        held := 0;
+    -- flush at the edge after spec_replay rises
+    if mismatch then
+      for s : Slot do
+        make_stale(slot[s]);
       end;
       for a : Addr do
-        undefine mem[a];
-        mem[a].full := false;
+        make_stale(mem[a]);
       end;
-      rptr := wptr;
-      count := 0;
-      empty(req);
-      if FAULT != 4 then
-        empty(macro);
-        empty(rdreg);
+      if macro.valid & !macro.buffer then
+        make_stale(macro.word);
       end;
-      if FAULT = 5 then
-        credit := credit + (din.valid ? 1 : 0) + (work.valid ? 1 : 0);
+      if rdreg.valid then
+        make_stale(rdreg.word);
+      end;
+      for i := 0 to WINDOW - 1 do
+        if i < windowed & !window[i].stale & window[i].seq > mark then
+          make_stale(window[i]);
+        end;
+      end;
+      for i := 0 to QUEUE - 1 do
+        if i < queued & !queue[i].stale & queue[i].seq > mark then
+          make_stale(queue[i]);
+        end;
+      end;
+      wseq := mark + 1;
+
+      if FAULT = 7 then
+        rptr := head();
       else
-        credit := CREDIT;
+        for s : Slot do
+          empty_entry(slot[s]);
+        end;
+        buffered := 0;
+        rptr := 0;
       end;
-      empty(din);
-      empty(work);
-      rseq := wseq;
+      banked := 0;
+      for a : Addr do
+        empty_entry(mem[a]);
+      end;
+      empty_stage(req);
+      if FAULT != 4 then
+        empty_stage(macro);
+        empty_stage(rdreg);
+      end;
+      if FAULT != 5 then
+        outstanding := 0;
+      end;
+
+      if keep < windowed then
+        for i := 0 to WINDOW - 1 do
+          if i >= keep then
+            empty_entry(window[i]);
+          end;
+        end;
+        windowed := keep;
+      end;
+      if keep < windowed + queued then
+        for i := 0 to QUEUE - 1 do
+          if i >= keep - windowed then
+            empty_entry(queue[i]);
+          end;
+        end;
+        queued := keep - windowed;
+      end;
+      undefine keep;
+      mismatch := false;
+      shifted := false;
+    elsif marker < HELD then
+      mismatch := true;
     end;
 
-    flush := mismatch;
-    mismatch := wrong;
+    -- renumber after the parser finished a word
+    if finish then
+      for s : Slot do
+        renumber(slot[s]);
+      end;
+      for a : Addr do
+        renumber(mem[a]);
+      end;
+      if macro.valid & !macro.buffer then
+        renumber(macro.word);
+      end;
+      if rdreg.valid then
+        renumber(rdreg.word);
+      end;
+      for i := 0 to QUEUE - 1 do
+        renumber(queue[i]);
+      end;
+      for i := 0 to WINDOW - 1 do
+        renumber(window[i]);
+      end;
+      wseq := wseq - 1;
+      if mark >= 0 then
+        mark := mark - 1;
+      end;
+    end;
   end;
 end;
 
@@ -299,16 +467,27 @@ liveness "pipeline drains"
 -- collisions the search must reach
 
 cover "read and write meet on one bank"
-  req.valid & held > 0 & bank(rptr) = bank(wptr) & count > 0 & count < WORDS;
+  req.valid & !mismatch & banked > 0 & buffered > 0 & banked < WORDS
+  & bank(rptr) = bank(head());
 
-cover "both packer buffers full while a write is held"
-  held = BUFFERS & req.valid & bank(rptr) = bank(wptr) & count > 0;
+cover "both buffers full while a write is held"
+  buffered = BUFFERS & req.valid & banked > 0 & bank(rptr) = bank(head());
 
-cover "flush with a bank read and a held write"
-  flush & (macro.valid | rdreg.valid) & held > 0;
+cover "flush with a read in flight and a word in the buffers"
+  mismatch & in_flight() > 0 & buffered > 0;
 
-cover "bypass possible with a read landing"
-  held > 0 & count = 0 & rdreg.valid & !din.valid;
+cover "mismatch keeps words before the marker's word and drops one after it"
+  mismatch & mark >= 1 & exists i : 0..HELD-1 do
+    i < windowed + queued & !held_stale(i) & held_seq(i) > mark
+  end;
+
+cover "mismatch in the cycle the parser finishes a word, with a later word held"
+  mismatch & shifted & exists i : 0..HELD-1 do
+    i < windowed + queued & !held_stale(i) & held_seq(i) > mark
+  end;
+
+cover "three reads in flight"
+  outstanding = QUEUE;
 
 cover "FIFO full"
-  count = WORDS;
+  banked = WORDS;

@@ -6,16 +6,19 @@ const
   WORD   : 2;   -- records in a FIFO word (the design has 8)
   DEPTH  : 2;   -- FIFO words
   FLIGHT : 2;   -- FIFO reads in flight to the debinarizer
+  HOLD   : 2;   -- words held by the debinarizer (the design has 5)
   CTL    : 2;   -- release and replay messages in flight to the engine
 
-  -- Broken variants, selected by the make targets ending in _fault
-  --   1 packer keeps its partial word while the engine stalls
-  --   2 packer keeps its partial word after the terminate bin
-  --   3 flush leaves the FIFO reads in flight
-  --   4 debinarizer keeps the rest of its word after a mismatch
+  -- Broken variants, selected by make model-faults
+  --   1 the packer leaves a word open after a marker
+  --   2 the packer leaves a word open after the end record
+  --   3 the flush leaves the FIFO reads in flight
+  --   4 a mismatch keeps the held word after the marker's word
   --   5 a replay can overtake an earlier release
   --   6 done is reported as soon as the end record is passed
   --   7 a replay drops only the mismatched checkpoint
+  --   8 a mismatch drops the held words before the marker's word
+  --   9 the debinarizer keeps a word that arrives between its mismatch and the flush
   FAULT  : 0;
 
 type
@@ -67,14 +70,17 @@ var
   flight   : array [0..FLIGHT-1] of Word;
   inflight : 0..FLIGHT;
 
-  -- debinarizer
+  -- debinarizer: held words, oldest first, the parser in the first
   dphase   : DebinPhase;
-  cur      : Word;
+  held     : array [0..HOLD-1] of Word;
+  nheld    : 0..HOLD;
   pos      : 0..WORD;
+  checked  : boolean;
   expect   : 0..TUS;
 
-  -- ghost, set while the engine decodes behind a wrong prediction
+  -- ghosts: the engine decodes behind a wrong prediction, a mismatch dropped a held word
   offpath  : boolean;
+  dropped  : boolean;
 
   -- messages to the engine
   ctl      : array [0..CTL-1] of Msg;
@@ -91,6 +97,22 @@ end;
 function slot_of(age : 0..SLOTS) : Slot;
 begin
   return (oldest + age) % SLOTS;
+end;
+
+-- A marker closes its word, and so does the end record.
+function pack_closed() : boolean;
+var last : Kind;
+begin
+  if pack.count = 0 then
+    return false;
+  end;
+  last := pack.rec[pack.count - 1].kind;
+  return (last = MARK_REC & FAULT != 1) | (last = TERM_REC & FAULT != 2);
+end;
+
+function pack_room() : boolean;
+begin
+  return pack.count < WORD & !pack_closed();
 end;
 
 procedure emit(kind : Kind; right : boolean; slot : Slot);
@@ -149,23 +171,21 @@ begin
   pending := pending - 1;
 end;
 
--- packer write triggers
-
-function spec_trigger() : boolean;
+procedure shift_held();
 begin
-  return phase = E_RUN & tu < TUS & !at_bin & needspec;
+  for i := 0 to HOLD - 2 do
+    held[i] := held[i + 1];
+  end;
+  clear_word(held[HOLD - 1]);
+  nheld := nheld - 1;
+  pos := 0;
 end;
 
-function stall_trigger() : boolean;
-begin
-  return phase = E_RUN & tu < TUS
-         & ((!at_bin & needspec & opened = SLOTS)
-            | (at_bin & outside & opened > 0));
-end;
+-- engine stalls
 
-function idle_trigger() : boolean;
+function waits_for_slot() : boolean;
 begin
-  return phase != E_RUN;
+  return phase = E_RUN & tu < TUS & !at_bin & needspec & opened = SLOTS;
 end;
 
 -- start of a substream
@@ -189,10 +209,15 @@ begin
   end;
   inflight := 0;
   dphase := D_IDLE;
-  clear_word(cur);
+  for i := 0 to HOLD - 1 do
+    clear_word(held[i]);
+  end;
+  nheld := 0;
   pos := 0;
+  checked := false;
   expect := 0;
   offpath := false;
+  dropped := false;
   undefine ctl;
   pending := 0;
 end;
@@ -220,7 +245,7 @@ end;
 ruleset right : boolean do
   rule "engine opens checkpoint"
     phase = E_RUN & tu < TUS & !at_bin & needspec
-    & opened < SLOTS & pack.count = 0
+    & opened < SLOTS & pack_room()
   ==>
   var slot : Slot;
   begin
@@ -248,7 +273,7 @@ end;
 ruleset spec : boolean; out : boolean do
   rule "engine decodes bin"
     phase = E_RUN & tu < TUS & at_bin & (!outside | opened = 0)
-    & pack.count < WORD
+    & pack_room()
   ==>
   begin
     emit(BIN_REC, false, 0);
@@ -258,7 +283,7 @@ ruleset spec : boolean; out : boolean do
 end;
 
 rule "engine decodes terminate bin"
-  phase = E_RUN & tu = TUS & pack.count < WORD
+  phase = E_RUN & tu = TUS & pack_room()
 ==>
 begin
   emit(TERM_REC, false, 0);
@@ -268,12 +293,11 @@ end;
 
 -- packer writes a word
 
+-- While the engine runs, any cycle without a record closes the partial word,
+-- so a partial write is free to happen at any time in that phase.
 rule "packer writes word"
   pack.count > 0 & stored < DEPTH
-  & (pack.count = WORD
-     | spec_trigger()
-     | (stall_trigger() & FAULT != 1)
-     | (idle_trigger() & FAULT != 2))
+  & (pack.count = WORD | pack_closed() | phase = E_RUN)
 ==>
 begin
   fifo[stored] := pack;
@@ -297,13 +321,13 @@ begin
 end;
 
 rule "word reaches debinarizer"
-  inflight > 0 & (pos = cur.count | dphase = D_DROP)
+  inflight > 0 & (nheld < HOLD | (dphase = D_DROP & FAULT != 9))
 ==>
 begin
   assert dphase != D_PASSED & dphase != D_IDLE "word arrives after the end record";
-  if dphase = D_RUN then
-    cur := flight[0];
-    pos := 0;
+  if dphase = D_RUN | FAULT = 9 then
+    held[nheld] := flight[0];
+    nheld := nheld + 1;
   end;
   for i := 0 to FLIGHT - 2 do
     flight[i] := flight[i + 1];
@@ -312,45 +336,87 @@ begin
   inflight := inflight - 1;
 end;
 
+-- debinarizer checks the first marker ahead of the parser, in any held word
+
+ruleset at_word : 0..HOLD-1; at_record : 0..WORD-1 do
+  rule "debinarizer checks marker"
+    dphase = D_RUN & !checked & pending < CTL & at_word < nheld
+    & at_record < held[at_word].count & (at_word > 0 | at_record >= pos)
+    & held[at_word].rec[at_record].kind = MARK_REC
+    & forall w : 0..HOLD-1 do
+        forall i : 0..WORD-1 do
+          ((w < at_word | (w = at_word & i < at_record)) & w < nheld
+           & i < held[w].count & (w > 0 | i >= pos))
+          -> held[w].rec[i].kind != MARK_REC
+        end
+      end
+  ==>
+  var
+    r    : Rec;
+    keep : 0..HOLD;
+  begin
+    r := held[at_word].rec[at_record];
+    assert r.good "record of a dropped path consumed";
+    checked := true;
+    send(!r.right, r.slot);
+
+    -- keep the held words up to the marker's own word
+    if !r.right then
+      dphase := D_DROP;
+      keep := at_word + 1;
+      if FAULT = 8 then
+        for i := 1 to HOLD - 1 do
+          if i <= at_word then
+            shift_held();
+          end;
+        end;
+        keep := 1;
+      end;
+      if FAULT = 4 & keep < nheld then
+        keep := keep + 1;
+      end;
+      if keep < nheld then
+        for i := 0 to HOLD - 1 do
+          if i >= keep then
+            clear_word(held[i]);
+          end;
+        end;
+        nheld := keep;
+        dropped := true;
+      end;
+    end;
+  end;
+end;
+
 -- debinarizer consumes one record
 
 rule "debinarizer consumes record"
-  dphase = D_RUN & pos < cur.count
-  & (cur.rec[pos].kind != MARK_REC | pending < CTL)
+  dphase = D_RUN & nheld > 0 & pos < held[0].count
+  & (held[0].rec[pos].kind != MARK_REC | checked)
 ==>
 var r : Rec;
 begin
-  r := cur.rec[pos];
+  r := held[0].rec[pos];
   assert r.good "record of a dropped path consumed";
-  undefine cur.rec[pos];
+  undefine held[0].rec[pos];
   pos := pos + 1;
 
   switch r.kind
   case BIN_REC:
-    assert r.tu = expect "bin out of order or twice";
+    assert r.tu = expect "record out of order, lost or twice";
     expect := expect + 1;
 
   case MARK_REC:
-    assert r.tu = expect "marker out of order or twice";
-    if r.right then
-      send(false, r.slot);
-    else
-      send(true, r.slot);
-      dphase := D_DROP;
-      if FAULT != 4 then
-        clear_word(cur);
-        pos := 0;
-      end;
-    end;
+    assert r.tu = expect "record out of order, lost or twice";
+    checked := false;
 
   case TERM_REC:
     assert expect = TUS "end record before the last TU";
     dphase := D_PASSED;
   end;
 
-  if pos = cur.count & dphase != D_DROP then
-    clear_word(cur);
-    pos := 0;
+  if pos = held[0].count then
+    shift_held();
   end;
 end;
 
@@ -401,10 +467,7 @@ ruleset index : 0..CTL-1 do
         inflight := 0;
       end;
       dphase := D_RUN;
-      if FAULT != 4 then
-        clear_word(cur);
-        pos := 0;
-      end;
+      dropped := false;
     end;
   end;
 end;
@@ -415,7 +478,7 @@ rule "done"
   dphase = D_PASSED & ((pending = 0 & opened = 0) | FAULT = 6)
 ==>
 begin
-  assert pack.count = 0 & stored = 0 & inflight = 0 "records left at done";
+  assert pack.count = 0 & stored = 0 & inflight = 0 & nheld = 0 "records left at done";
   phase := E_IDLE;
   undefine at_bin;
   undefine needspec;
@@ -441,7 +504,7 @@ liveness "substream reaches done"
 -- collisions the search must reach
 
 cover "release in flight while the engine waits for a free slot"
-  pending > 0 & !ctl[0].replay & stall_trigger() & !at_bin;
+  pending > 0 & !ctl[0].replay & waits_for_slot();
 
 cover "release and replay in flight together"
   pending = 2 & !ctl[0].replay & ctl[1].replay;
@@ -452,8 +515,14 @@ cover "replay in flight while a younger checkpoint fills the last slot"
 cover "replay in flight after the wrong path wrote its end record"
   pending > 0 & ctl[pending - 1].replay & phase = E_FINISHED;
 
-cover "replay in flight with a read in flight"
-  pending > 0 & ctl[pending - 1].replay & inflight > 0;
+cover "word arrives between mismatch and flush"
+  dphase = D_DROP & inflight > 0;
 
-cover "end record held with a checkpoint open"
+cover "mismatch keeps a word before the marker's word"
+  dphase = D_DROP & nheld = HOLD;
+
+cover "mismatch drops a held word after the marker's word"
+  dphase = D_DROP & dropped;
+
+cover "end record waiting in the packer with a checkpoint open"
   phase = E_FINISHED & opened > 0 & pack.count > 0;
