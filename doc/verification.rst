@@ -173,6 +173,7 @@ Register run
 * While busy (the substream started with its stream words held back): each parameter write is refused and sets ``WRITE_REFUSED``, a write of 0 to ``STATUS`` leaves it set, a write of 1 clears it. A start sets ``START_REFUSED``, cleared the same way.
 * A start with the end word held on ``syn_data`` is refused, and the substream then completes.
 * ``START`` with ``CORE_RESET`` in one write: ``START_REFUSED`` set, ``BUSY`` clear, an abort word, no stream word taken, parameters kept.
+* ``CTRL.CORE_RESET``, then with steady AXI traffic a ``START`` together with a read of ``STATUS``. The read must show ``CORE_IN_RESET`` set and ``BUSY`` clear at the edge where the start takes effect, and the start must be refused: ``START_REFUSED`` set, ``BUSY`` clear, no stream word taken, an abort word, parameters kept.
 * The whole case with random traffic and a further word offered after each substream's last word, as in ``features``.
 
 Figures
@@ -256,15 +257,15 @@ What is not covered
 * Scan shift is not exercised (``scan_en`` is held at 0).
 * The phase passes of ``mispredict`` shift the first stream word by one ``core_clk`` cycle and check that it was taken on the requested edge. That every later replay moves with it is inferred from steady traffic, not observed, because the replay is not visible at the ports.
 * X checks cover the valid and ready outputs, and the data outputs while valid. Other outputs (``scan_out``, ``s_axi_bresp`` and ``s_axi_rresp`` outside a transfer) are not judged.
-* A start in the cycles while ``CORE_IN_RESET`` is high is not tried, because the bench cannot hit that window reliably from the AXI port. ``START`` and ``CORE_RESET`` in one write covers the refusal.
 
 Open items of the bench stand in ``signoff/pending`` with the failing run, the expected and the received value.
 
 Mutants
 -------
 
-The mutant check of sign-off (run ``signoff-mutants`` at RTL 191e9e8, ``--only mutants``) passed both bars, with nine survivors that the bench does not yet catch.
-Each one wants a better test, and none has one yet:
+The mutant check of sign-off (``--only mutants`` on the RTL of b7dd0ef with the 17 runs, default draw) passed both bars with five survivors of 53 mutants: 44 caught, 3 equivalent and 1 that hung the bench.
+A sixth survivor of the same draw, ``!in_reset`` stuck at 1 in the start acceptance of ``cabac_cfg.sv``, is caught since the ``regs`` run writes ``START`` in the cycles in which ``CORE_IN_RESET`` is high.
+None of the five can be seen at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -272,33 +273,23 @@ Each one wants a better test, and none has one yet:
    * - Place
      - Mutation
      - Why the bench misses it
-   * - ``cabac_cfg.sv``, start acceptance
-     - ``!in_reset`` stuck at 1
-     - no run writes ``START`` while ``CORE_IN_RESET`` is high
-   * - ``cabac_tables_pkg.sv``, ``INIT_VALUE``
-     - one bit of one initValue inverted
-     - that context's state is never used by a case at that slice type and QP
-   * - ``cabac_engine_step.sv``, quadtree position
-     - one checkpoint payload bit stuck at 1
-     - the bit is restored only by a replay at that quadtree position
    * - ``cabac_debin_lane.sv``, lane 4
      - ``greater2_flag`` stuck at 0 in the significance term
-     - a greater-than-two flag always comes with a greater-than-one flag
-   * - ``cabac_engine_step.sv``, chroma cbf
-     - one bit of a select inverted in the ``cbf_cr`` branch
-     - no case has that transform depth with a Cr cbf of the parent
+     - it only ends a coefficient batch one cycle early, and lane 0 takes the record in the next cycle (13 cycles more on the workload, rate 1.1309), and the interface gives no cycle count
    * - ``cabac_debin.sv``, SAO offsets
      - ``last_bin`` stuck at 1
-     - the offsets of the cases end on their last bin either way
+     - every bin then writes the running count, but the last bin writes the same slot again before the SAO word is sent
    * - ``cabac_engine_step.sv``, residual start
-     - the scan of partition 2 stuck at bit 0
-     - a predicted horizontal scan for partition 2 does not occur
+     - the scan of partition 2 stuck at bit 0, in the residual start inlined into ``PH_TU``
+     - that copy is used only for intra CUs, and ``PH_TU`` is entered only from the branch for a non-intra CU, so no reachable state uses it
    * - ``cabac_engine.sv``, silent phase
      - the CTU line-buffer phase dropped from the silent set
-     - the phase lasts one cycle and records nothing
-   * - ``cabac_engine_step.sv``, speculation test
+     - the engine waits one cycle more only when the CTU record is held back, and records and their order stay the same
+   * - ``cabac_engine_step.sv``, speculation test in ``PH_TU``
      - ``log2 == 2`` inverted
-     - gives the same result for the sizes the cases reach
+     - in the same unreachable ``PH_TU`` handler as the scan mutant
+
+The first draw at RTL 191e9e8 (run ``signoff-mutants``) left nine survivors. Three of them (an initValue bit, a checkpoint payload bit and a chroma cbf select) are not in this draw, since the RTL and the bench changed.
 
 The reader of the mutant and equivalence checks once mapped an indexed part-select of the sequencer's partition scans (``luma_scan[2 * part_idx +: 2]`` inside a nested structure) to other bits than Verilator and the four-state simulator do, so the bench failed on the RTL as that reader sees it.
 A differential run of the engine's unit bench (the reader's netlist of the sequencer step beside the RTL, same inputs, outputs compared each cycle) found the bits, and the writes and the read are now a case on the partition.
