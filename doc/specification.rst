@@ -549,4 +549,5 @@ Open questions
 
 - The context table holds 186 entries, but the syntax that the block parses uses 154. The 32 others are allocated to range-extension and screen-content elements, which the block does not parse, so their flops are loaded at initialization and never read; synthesis may remove them. Whether to parse those elements or to shrink the table is for the product owner to decide.
 - Tiles, wavefronts and PCM are not parsed; the host must not start such a substream.
+- The sequencer's ``PH_TU`` handler, which starts a speculated residual after an inferred ``cbf_luma``, is never entered: ``cbf_luma`` is inferred only in inter CUs, and only intra residuals are speculated. Its logic serves no function and stays in the frozen RTL, like the FIFO read below.
 - The FIFO's read from a packer word buffer is unreachable (see the Bin FIFO section), so its logic serves no function. It stays in the frozen RTL until a change of the FIFO is made for another reason.
