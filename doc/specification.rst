@@ -544,6 +544,24 @@ The RTL is frozen at commit 191e9e8.
 Its first full synthesis at that commit sized the outline at 52% utilization: the core is 198.18 um by 132.30 um and the die 200.34 um by 134.46 um (26,937 um2), fixed in the flow's outline settings.
 A later change of the RTL needs a reason from a report, a review finding or a failing test, and a change of the architecture goes through the same review as the plan.
 
+.. list-table:: RTL changes since the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 610653f
+     - the coefficient port takes a word only after its group header has transferred
+     - review finding DR11, every bench run failed the pairing monitor
+   * - 1880375
+     - the aligner takes and drops the words due after a substream's end, and the end word waits for them
+     - review finding DR10, the ``padding`` run failed (done after 20 of 22 words)
+   * - b7dd0ef
+     - the FIFO's two word buffers are a packed array
+     - sign-off's ``rtl`` check ended in an error on an unmapped memory cell
+
+None of them changes the outline.
+
 Open questions
 --------------
 
