@@ -59,10 +59,17 @@ if {![dict size $setup_before] && ![dict size $hold_before]} {
 # Repair
 # Setup is repaired only on clocks that miss by less than a tenth of their period: a
 # larger miss is the logic's, and repairing it here would rebuild most of the layout.
+# Hold is repaired only where it misses. With a margin of 0 the repair also pads ends
+# that meet hold narrowly (337 buffers for a 2-cell setup fix, whose 1,230 nets the
+# router could not close), so the margin stands just under 0.
 set before [snapshot]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -within_reach
-repair_timing -hold -hold_margin 0
+if {[dict size $setup_before]} {
+    repair_timing -setup -setup_margin 0 -within_reach
+}
+if {[dict size [failing_ends min]]} {
+    repair_timing -hold -hold_margin -0.01
+}
 
 # What hold repair leaves (RSZ-0064) gets one buffer in front of each failing pin.
 set index 0
