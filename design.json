@@ -69,17 +69,12 @@
       "+test=ctb +seed=3",
       "+test=dependent +seed=4",
       "+test=features +seed=5",
-      "+test=trailing +seed=10",
-      "+test=end_order +seed=11",
+      "+test=stream_ends +seed=10",
       "+test=pin_reset +seed=6",
       "+test=core_reset +seed=7",
       "+test=regs +seed=8",
       "+test=fifo_full +seed=9",
-      "+test=pairing +seed=12",
-      "+test=boundary +seed=13",
-      "+test=padding +seed=14",
-      "+test=ctb +seed=15 +case=ctb32_replay",
-      "+test=ctb +seed=16 +case=ctb16_replay"
+      "+test=pairing +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,6 +64,8 @@ Runs
 ----
 
 Seeds drive every random pattern through the bench's own generator, so a run repeats exactly in any simulator.
+Sign-off allows twelve runs, so ``stream_ends`` runs the boundary, padding, end order and trailing procedures one after another in one process, and each of them can also be run alone (``+test=boundary``, ``padding``, ``end_order`` or ``trailing``).
+The twelve runs take about 12 s together in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -85,9 +87,9 @@ Seeds drive every random pattern through the bench's own generator, so a run rep
      - DR2, DR4, DR7
      - The case three times. The first two passes use steady traffic and take the first stream word of every substream on edges of opposite parity, so the decode, and with it every replay, falls on the other phase of ``cfg_clk`` in the second pass, and the counters must agree with the model both times. The third pass uses random traffic and, with the last end word held on ``syn_data``, writes a start that must be refused with ``START_REFUSED`` while the substream completes.
    * - ``+test=ctb +seed=3``
-     - ``ctb32``, ``ctb16``
-     - DR3
-     - Both line-buffer cases in turn, with random traffic.
+     - ``ctb32``, ``ctb16``, ``ctb32_replay``, ``ctb16_replay``
+     - DR3, DR13
+     - The four line-buffer cases in turn, with random traffic. Every CTU of the two replay cases ends with a mispredicted 4x4 chroma residual, so replays reach back into a CTU that the engine has already ended.
    * - ``+test=dependent +seed=4``
      - ``dependent``
      - DR5
@@ -96,11 +98,19 @@ Seeds drive every random pattern through the bench's own generator, so a run rep
      - ``features``
      - DR1
      - SAO, transquant bypass, transform skip, sign hiding and the other coded features, random traffic. After each substream's last word the source keeps a further word offered until ``DONE``, which the block must not take and which must not change the decode. The word is dropped before the next start.
-   * - ``+test=end_order +seed=11``
+   * - ``+test=stream_ends +seed=10``, first part
+     - ``small``, ``mispredict``, ``features``, ``dependent``
+     - DR10
+     - Each substream's first stream word is offered right behind the previous one's last and held until its start. Each case runs with its own ``SUBSTREAM_BYTES`` and again rounded up to a multiple of 16. The bench counts the stream transfers of every substream against ``ceil(SUBSTREAM_BYTES / 16)``, checks that the first word is taken only after the start, and that the end word and ``DONE`` come with nothing behind the last substream.
+   * - ``+test=stream_ends +seed=10``, second part
+     - ``small``, ``mispredict``, ``dependent``
+     - DR10
+     - ``SUBSTREAM_BYTES`` reaches past the decoded data by one word of zeros, by 20 words of ``00 00 03`` (more than the aligner holds), by a few bytes that add no word, and by 12 words and 5 bytes of ones offered only after the outputs have been quiet for 300 cycles. The next substream's first word waits behind the padding. Every padding word must be taken, the end word must come only after the last of them, and in the late pass ``STATUS`` must show busy and no end word while the padding is held back.
+   * - ``+test=stream_ends +seed=10``, third part
      - ``small``, ``mispredict``
      - DR4
      - Random traffic until the last coefficient word of each substream waits on ``coef_data``. That word is then held for 200 cycles with ``syn_ready`` high, and the end word must not leave meanwhile, because every coefficient word of a substream is transferred before its end word.
-   * - ``+test=trailing +seed=10``
+   * - ``+test=stream_ends +seed=10``, fourth part
      - ``small``, ``mispredict``
      - DR6
      - Each substream starts with ``coef_ready`` low until a group header has left, with a further word offered after the substream's last word, then random traffic. The block must not take the further word, and the decode must not change.
@@ -120,18 +130,6 @@ Seeds drive every random pattern through the bench's own generator, so a run rep
      - ``intra``
      - DR11
      - ``syn_ready`` is held low for long stretches in residual data while ``coef_ready`` stays high, so group headers wait in the block while their words could leave. ``CTRL.CORE_RESET`` is written inside such a stretch, and the case is then decoded again in full.
-   * - ``+test=boundary +seed=13``
-     - ``small``, ``mispredict``, ``features``, ``dependent``
-     - DR10
-     - Each substream's first stream word is offered right behind the previous one's last and held until its start. Each case runs with its own ``SUBSTREAM_BYTES`` and again rounded up to a multiple of 16. The bench counts the stream transfers of every substream against ``ceil(SUBSTREAM_BYTES / 16)``, checks that the first word is taken only after the start, and that the end word and ``DONE`` come with nothing behind the last substream.
-   * - ``+test=padding +seed=14``
-     - ``small``, ``mispredict``, ``dependent``
-     - DR10
-     - ``SUBSTREAM_BYTES`` reaches past the decoded data by one word of zeros, by 20 words of ``00 00 03`` (more than the aligner holds), by a few bytes that add no word, and by 12 words and 5 bytes of ones offered only after the outputs have been quiet for 300 cycles. The next substream's first word waits behind the padding. Every padding word must be taken, the end word must come only after the last of them, and in the late pass ``STATUS`` must show busy and no end word while the padding is held back.
-   * - ``+test=ctb +seed=15 +case=ctb32_replay``, ``+test=ctb +seed=16 +case=ctb16_replay``
-     - ``ctb32_replay``, ``ctb16_replay``
-     - DR13
-     - Every CTU of these cases ends with a mispredicted 4x4 chroma residual, so replays reach back into a CTU that the engine has already ended, with random traffic on the outputs.
    * - ``+test=fifo_full +seed=9``
      - ``intra``
      - DR1
