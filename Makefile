@@ -33,7 +33,7 @@ $(BUILD)/tech/macros.txt: $(BUILD)/tech/inputs.sha
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: $(BUILD)/tech/macros.txt FORCE
-	@$(STAMP) $@ -s "slvt $(SYNTH_SLVT)" tools/synth.tcl constraints/$(TOP)_func.sdc $(DESIGN_JSON) $(RTL_FILES) \
+	@$(STAMP) $@ -s "slvt $(SYNTH_SLVT)" -s "top $(TOP)" tools/synth.tcl constraints/$(TOP)_func.sdc $(RTL_FILES) \
 		$(BUILD)/tech/macro_libs.txt
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	$(RUN_SYNTH)
