@@ -10,3 +10,4 @@ signoff-1,signoff_first_pass.rst,191e9e8,final,0.033,0.000,-0.023,0,0,9336.8,675
 signoff-2,signoff_first_pass.rst,93a6838,final,0.032,0.000,0.003,0,,,,
 skew-check,clock_slew_and_port_skew.rst,93a6838,final,0.019,0.000,-0.043,0,,,,
 signoff-3,clock_slew_and_port_skew.rst,6a8e357,final,0.023,0.000,0.002,0,0,,,
+signoff-4,signoff_clean_pass.rst,bf80d5a,final,0.015,0.000,0.003,0,0,9450.0,69373,13.6
