@@ -11,3 +11,4 @@ signoff-2,signoff_first_pass.rst,93a6838,final,0.032,0.000,0.003,0,,,,
 skew-check,clock_slew_and_port_skew.rst,93a6838,final,0.019,0.000,-0.043,0,,,,
 signoff-3,clock_slew_and_port_skew.rst,6a8e357,final,0.023,0.000,0.002,0,0,,,
 signoff-4,signoff_clean_pass.rst,bf80d5a,final,0.015,0.000,0.003,0,0,9450.0,69373,13.6
+signoff-6,signoff_clean_pass.rst,82f8bb2,final,0.015,0.000,0.003,0,0,9450.0,69373,13.6

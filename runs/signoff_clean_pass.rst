@@ -68,7 +68,25 @@ A differential run of the debinarizer as the sign-off reader reads it, beside th
 So the difference lies in register states that no case reaches, or in how the reader and synthesis take one construct, and its cause was not found in this pass.
 It stays in ``signoff/pending`` with its figure.
 
+Second and third pass
+---------------------
+
+With the bench at twelve runs, the same clone was brought to 62e716d and ``make signoff`` was started again (``signoff-5``).
+Synthesis ran again because its inputs' list had changed, wrote a byte-identical netlist, and every later stage was kept.
+That run was stopped early, to list the two registers under ``[[retimed]]`` first.
+
+Run ``signoff-6`` (82f8bb2, the two registers listed under ``[[retimed]]``, no pending row) passed every check that finished: design (now 14 of 14 with twelve runs), bench, gatesim, coverage, mutants, equiv, slack, clocks, electrical, drc, lvs, routing, power, ir and the rest.
+The rtl check then grew to 49 GB, the whole machine, and the out-of-memory killer ended the sign-off process after 72 minutes, so the run gave no verdict and wrote no record.
+The own checks and the 23 unit runs passed after it.
+
+::
+
+   Out of memory: Killed process 23192 (python3) total-vm:55164240kB, anon-rss:48948368kB
+
+The listing was taken back, so that the rtl check ends as it did in ``signoff-4``, and the item stays in ``signoff/pending`` with the figure of that run.
+
 What was not run
 ----------------
 
-The whole sign-off was not repeated in this record after the bench was cut to twelve runs.
+No whole sign-off at the last commit has given a verdict: ``signoff-4`` is the last one that did, on seventeen bench runs.
+The rtl check has not been run alone without ``[[retimed]]`` on the twelve-run bench.

@@ -41,10 +41,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-[[retimed]]
-registers = ["u_debin.syn_word[42]", "u_debin.syn_word[43]"]
-reason = "synthesis shortens the CTB-row sums behind these two bits of the syntax word with values that the row registers hold from reset on, which the rtl check's free registers do not keep; equiv proves the netlist equal to the RTL and every bench run passes on it"
-
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
