@@ -84,6 +84,7 @@ The own checks and the 23 unit runs passed after it.
    Out of memory: Killed process 23192 (python3) total-vm:55164240kB, anon-rss:48948368kB
 
 The listing was taken back, so that the rtl check ends as it did in ``signoff-4``, and the item stays in ``signoff/pending`` with the figure of that run.
+The project's equivalence step was then run on the final netlist of that clone (``make equivalence CHECK_STAGE=final``, 564 s at 12 threads): it proved the netlist equal to the RTL with the registers left free rather than paired one to one, which agrees with synthesis having used values held from reset on.
 
 What was not run
 ----------------
