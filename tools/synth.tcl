@@ -1,8 +1,8 @@
 # Synthesis of cabac_dec
 #
-# gatesyn tools/synth.tcl TOP RTL_LIST MACRO_LIBS SDC OUT_DIR THREADS [SLVT]
+# gatesyn tools/synth.tcl TOP RTL_LIST MACRO_LIBS SDC OUT_DIR THREADS [SLVT] [LANES]
 
-lassign $argv top rtl_list macro_lib_list sdc out threads use_slvt
+lassign $argv top rtl_list macro_lib_list sdc out threads use_slvt lanes
 
 proc lines {path} {
     set channel [open $path]
@@ -59,6 +59,10 @@ set_keep_registers
 set_keep_hierarchy -all -across
 
 set_thread_count $threads
+# Lane count other than the RTL's default, for the sizing table only
+if {$lanes ne ""} {
+    read_rtl -parameter LANES=$lanes
+}
 read_rtl -top $top {*}[lines $rtl_list]
 read_sdc -read_dir /opt/signoff $sdc
 

@@ -11,7 +11,7 @@ RUN_TECH = tclsh flow/tech.tcl $(PLATFORM) $(BUILD)/tech > $(BUILD)/tech.log 2>&
 # Synthesis: gatesyn, mapped at SS, stages kept for the equivalence check
 RUN_SYNTH = mkdir -p $(BUILD)/synth && printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/rtl_files.txt && \
 	$(GATESYN) tools/synth.tcl $(TOP) $(BUILD)/synth/rtl_files.txt $(BUILD)/tech/macro_libs.txt \
-	constraints/$(TOP)_func.sdc $(BUILD)/synth $(THREADS) $(SYNTH_SLVT) > $(BUILD)/synth.log 2>&1 \
+	constraints/$(TOP)_func.sdc $(BUILD)/synth $(THREADS) $(SYNTH_SLVT) $(LANES) > $(BUILD)/synth.log 2>&1 \
 	|| { tail -40 $(BUILD)/synth.log; exit 1; }
 
 # Layout stages: laypnr runs flow/STAGE.tcl, which reads and writes build/flow/STAGE
