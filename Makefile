@@ -8,6 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 SYNTH_SLVT ?= 1
+# Coefficient lanes: empty for the RTL default; other counts only for the sizing table
+LANES ?=
 
 RTL_FILES = $(shell python3 flow/design.py $(DESIGN_JSON) files)
 STAMP = python3 flow/stamp.py
@@ -33,7 +35,7 @@ $(BUILD)/tech/macros.txt: $(BUILD)/tech/inputs.sha
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: $(BUILD)/tech/macros.txt FORCE
-	@$(STAMP) $@ -s "slvt $(SYNTH_SLVT)" -s "top $(TOP)" tools/synth.tcl constraints/$(TOP)_func.sdc $(RTL_FILES) \
+	@$(STAMP) $@ -s "slvt $(SYNTH_SLVT)" -s "top $(TOP)" -s "lanes $(LANES)" tools/synth.tcl constraints/$(TOP)_func.sdc $(RTL_FILES) \
 		$(BUILD)/tech/macro_libs.txt
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	$(RUN_SYNTH)
