@@ -47,6 +47,13 @@ $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	$(call RUN_STAGE,floorplan)
 
+# Outline at RTL freeze: the floorplan derives the core from the synthesis and writes
+# flow/outline.tcl, which is committed with the freeze
+.PHONY: outline
+outline: $(BUILD)/synth/$(TOP).v
+	export FLOW_OUTLINE_COMMIT=$(shell git rev-parse --short HEAD); $(call RUN_STAGE,floorplan)
+	cat flow/outline.tcl
+
 # Power grid
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
 	@$(STAMP) $@ flow/config.tcl flow/common.tcl flow/pdn.tcl $(BUILD)/floorplan/$(TOP).odb

@@ -8,6 +8,8 @@ set tap_distance 25
 set macro_halo_x 1.08
 set macro_halo_rows 2
 set least_channel 14.0
+# The engine region holds its synthesized cells at 0.6, which leaves it about 75% full
+# after scan, the clock tree and repair (derived in the specification's floorplan section).
 set engine_density 0.6
 
 # Placement

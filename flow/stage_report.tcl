@@ -89,5 +89,33 @@ set channel [open $out/clock_skew_$mode.rpt w]
 puts $channel $skew
 close $channel
 
+# Engine region fill: every standard cell whose centre lies in the region, taps included
+if {$mode eq "func"} {
+    set block [ord::get_db_block]
+    set region [$block findRegion engine]
+    if {$region eq "NULL"} {
+        fail "report: the layout has no engine region"
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set inside 0.0
+    set engine_inside 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match FILL* [$master getName]] || [string match DECAP* [$master getName]]} continue
+        set bbox [$inst getBBox]
+        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set inside [expr {$inside + $area}]
+        if {[string match u_engine* [$inst getName]]} {
+            set engine_inside [expr {$engine_inside + $area}]
+        }
+    }
+    set box_area [expr {double([$box dx]) * [$box dy]}]
+    figure engine_region_fill_pct [format %.1f [expr {100 * $inside / $box_area}]]
+    figure engine_region_own_cells_pct [format %.1f [expr {100 * $engine_inside / $box_area}]]
+}
+
 close $figures
 file rename -force $out/figures_$mode.txt.tmp $out/figures_$mode.txt
