@@ -108,7 +108,7 @@ Its inputs in each cycle are the words that the packer closes (none, one or two,
    * - Addresses
      - read address, words in the banks and words in the buffers, which stand for the design's read, head and fill addresses
    * - Read pipeline
-     - request (edge 0), bank address or buffer choice (edge 1), read register after the 4:1 mux (edge 2), input queue (edge 3)
+     - request (edge 0), bank address (edge 1), read register after the 4:1 mux (edge 2), input queue (edge 3)
    * - Debinarizer
      - input queue of 3 words, window of 2 words and the count of reads owed
    * - Replay
@@ -117,7 +117,8 @@ Its inputs in each cycle are the words that the packer closes (none, one or two,
 A read and a write that meet on one bank go to the read, and the word stays in its buffer for the next cycle.
 The debinarizer requests a word when the FIFO has more words closed and not yet read than the request registered in the cycle before, and the queue and the reads owed hold fewer than 3 words.
 The window is outside that count.
-A request can reach a word that is still in its buffer, and the FIFO then reads the buffer on the same edges.
+Reads take the banks alone, as in the design.
+A pending request whose word is still in its buffer (no word in the banks, one in a buffer) is an error state, because the bank entry it would read has not been written.
 The kept count is the number of held words up to the marker's word, less one when the parser finishes a word in the compare cycle.
 While ``spec_replay`` is high the parser holds and a landing word is dropped.
 At the next edge the FIFO empties its buffers and banks, sets its addresses to zero and clears the request, macro and read-register stages, and the debinarizer keeps as many held words as the kept count, window first, and clears its reads owed.
@@ -132,8 +133,8 @@ A later mismatch is taken only on a word after the last mismatched marker's word
 Two rows is the smallest size at which a read and a write meet on one bank while the FIFO is neither empty nor full, because the write address must be four words ahead of the read address.
 The queue and window are the design's own sizes, so three reads can be owed when a flush comes.
 
-The model checks that every word is finished once and in order and none is stale, that no read meets an empty bank entry or buffer, that no word closes into a full buffer or overwrites an unread bank entry, that no word lands unrequested or on a full queue, that a read takes at most 3 cycles, and that the pipeline can always drain (liveness and Murphi's deadlock check).
-Covers show a read and a write meeting on one bank, both buffers full behind a held write, a flush with a read in flight and a word in the buffers, a mismatch that keeps words before the marker's word and drops one after it, a mismatch in the cycle in which the parser finishes a word, three reads owed, and a full FIFO.
+The model checks that every word is finished once and in order and none is stale, that no request meets a word still in its buffer, that no read meets an empty bank entry, that no word closes into a full buffer or overwrites an unread bank entry, that no word lands unrequested or on a full queue, that a read takes at most 3 cycles, and that the pipeline can always drain (liveness and Murphi's deadlock check).
+Covers show a read and a write meeting on one bank, a request made in the cycle in which its word goes to its bank, both buffers full behind a held write, a flush with a read in flight and a word in the buffers, a mismatch that keeps words before the marker's word and drops one after it, a mismatch in the cycle in which the parser finishes a word, three reads owed, and a full FIFO.
 
 Results
 -------
@@ -152,13 +153,14 @@ Results
      - below 1 s
      - no error, all covers reached
    * - ``fifo_pipeline``
-     - 26,803
-     - 124,272
+     - 27,839
+     - 130,012
      - 1 to 2 s
      - no error, all covers reached
 
 Both verifiers run on two threads, and ``make model`` takes about 15 s with the C compilation.
 The pipeline model had 99,584 states before the ghost numbers became relative, although it now holds a larger debinarizer.
+The ghost flag behind the cover of a request made in the cycle of its bank write adds about a thousand states.
 We also ran larger sizes once by hand on four threads, with no error.
 
 .. list-table::
@@ -182,8 +184,8 @@ We also ran larger sizes once by hand on four threads, with no error.
      - 40 s
    * - ``fifo_pipeline``
      - 3 rows
-     - 58,319
-     - 3 s
+     - 59,851
+     - 2 s
 
 Changes from the first models
 -----------------------------
@@ -195,7 +197,7 @@ The models now follow the RTL.
 * The debinarizer checked a marker when the parser reached it and held one word. It now checks the first marker in any held word and holds two words in the message model, and a queue of three and a window of two in the pipeline model.
 * The packer wrote a partial word only when the engine stalled, opened a speculation or was idle. The design closes it in every cycle without a record, which the message model now allows at any time while the engine runs.
 * The packer closed one word a cycle. It can close two, one when the partial word fills and one after a marker among the remaining records.
-* The pipeline model had a bypass straight into the debinarizer's input register, which was not built. The design instead reads a word that is still in its buffer into the read register on the normal edges, and the request counts the words in the buffers as well as those in the banks.
+* The pipeline model had a bypass straight into the debinarizer's input register, which was not built. The design then read a word that was still in its buffer into the read register on the normal edges. That read was never reached and has been removed, so reads take the banks alone and a request for a word in a buffer is an error state. The request counts the words in the buffers as well as those in the banks.
 * The debinarizer's credit was two words (input register and working word). The design counts its queue and its reads owed against three and keeps the window outside the count.
 * The flush came at edge 2 and set the read pointer to the write pointer. In the design the FIFO's flush input is ``spec_replay`` itself, so the flush comes at edge 1, and the addresses return to zero.
 * The kept count less a word finished in the compare cycle is new.
@@ -204,16 +206,17 @@ Two results of the new models change what the design depends on.
 With the marker closing its own word, the protocol no longer needs the packer to write its partial word while the engine stalls, because every marker that a stall waits for is already in a closed word.
 A message model whose packer writes only full or closed words reaches done from every state (5,259 states, no error), so a partial write on a record-free cycle now serves latency only.
 The first model's broken variant for it no longer fails, and variant 1 now tests the close after the marker instead.
-Also, the read from a word buffer is never reached.
+Also, the read from a word buffer was never reached.
 A word is counted as available one edge after it closes, so the earliest request for it issues two cycles after the close, and the FIFO writes the word to its bank in the cycle between.
-That write loses only to a read of the same bank, which is four or more words older, so the read address cannot reach the head address.
-The search hits no buffer read, and the FIFO unit bench counts none in about 60,000 cycles with 200 flushes, so ``bypass_read``, ``read_from_buffer`` and the buffer side of the read mux are never used.
+That write loses only to a read of the same bank, which is four or more words older, so the read address cannot reach the head address (the specification's Bin FIFO section gives the full argument).
+The search hit no buffer read, and the FIFO unit bench counted none in about 60,000 cycles with 200 flushes, so the buffer read was removed from the RTL and from the model.
+The model now holds the rule as an invariant, and variant 10 shows that it fails as soon as the request counts a word that closes in the same cycle.
 
 Counterexamples
 ---------------
 
 Each model has a constant ``FAULT`` that selects one broken variant.
-``make -C murphi model-faults`` builds all eighteen and passes only if each one ends in its own counterexample, which takes about two minutes, mostly for compilation.
+``make -C murphi model-faults`` builds all nineteen and passes only if each one ends in its own counterexample, which takes about a minute, mostly for compilation.
 The table gives the short trace that the checker found and the rule that the design must keep as a result.
 The state counts are those of one run and vary a little between runs, because two threads search.
 
@@ -281,8 +284,8 @@ The state counts are those of one run and vary a little between runs, because tw
      - a flush drops three reads owed and the count keeps them, so the debinarizer never requests again
      - the flush clears the count of reads owed
    * - pipeline 6, the request ignores the one pending
-     - data (10)
-     - with one word stored, requests in two consecutive cycles read an empty entry
+     - data (6)
+     - with one word stored, the debinarizer requests in two consecutive cycles, and the second request is for a word that closes in that cycle and is still in its buffer when the read issues (with no word closing, the read would meet an empty entry)
      - a request needs more words stored than requests pending
    * - pipeline 7, the flush leaves the word buffers
      - data (3,408)
@@ -296,6 +299,10 @@ The state counts are those of one run and vary a little between runs, because tw
      - order (5,869)
      - the marker's word is dropped with its records before the marker, and the re-decoded word comes first
      - the kept count includes the marker's word
+   * - pipeline 10, the request counts the words that close in the same cycle
+     - data (1)
+     - a word closes in an empty FIFO and is requested in the same cycle, so the read issues while the word is still in its buffer
+     - the available count covers only the words closed before the current cycle, and the request is registered
 
 What we had to decide
 ---------------------
@@ -314,17 +321,6 @@ The plan did not say these, so we decided them, and the models hold the design t
 * The debinarizer owes at most three words, counted over its queue and its reads owed, and it requests a word only when the FIFO has more words than the request pending. Even one read at a time gives a word every 3 cycles, above the word in about 7 cycles that 1.1 bins a cycle needs.
 
 In the models themselves we let messages take any time, let the packer write a partial word at any time while the engine runs, and let it fill every free buffer in a cycle. Each of these allows more than the design does.
-
-Where the specification reads differently
------------------------------------------
-
-The models follow the RTL in four places where the specification's wording differs.
-None of them is a fault of the RTL.
-
-* The replay protocol rules say that the debinarizer owes at most two words (its input register and its working word). The RTL counts its three-word queue and its reads owed against three and holds two more words in its window.
-* The same rules say that the flush sets the read pointer to the write pointer. The RTL sets the read, head and fill addresses to zero, which leaves the FIFO just as empty.
-* The same rules say that a request made in the compare cycle is removed by the flush at edge 2. In the RTL it is never issued, and nothing of it is left after edge 1.
-* The Bin FIFO section still names a bypass into the debinarizer's input register that the protocol check allows. The models no longer have it, and the buffer read that the section describes is never reached, as shown above.
 
 What the models leave out
 -------------------------
@@ -367,5 +363,7 @@ Testbench cases
      - Twenty replays, each with three reads owed, then a stretch at full rate. The bin rate after the replays equals the rate before.
    * - pipeline 6
      - One word stored and the debinarizer asking in two consecutive cycles.
+   * - pipeline 10
+     - The FIFO unit bench once with requests counted a cycle early (``+early_request=1``). It must stop on the FIFO's assertion that no request meets a word still in its buffer. Its normal run counts the reads that follow their word's bank write by one cycle, the closest that a legal request comes.
    * - pipeline 7
      - A mismatch in a cycle in which the packer closes a word while its other buffer is full.

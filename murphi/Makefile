@@ -30,10 +30,11 @@ model-faults:
 	$(CHECK) fifo_pipeline 3 "word consumed out of order"
 	$(CHECK) fifo_pipeline 4 "word from the FIFO that was not requested"
 	$(CHECK) fifo_pipeline 5 "deadlock"
-	$(CHECK) fifo_pipeline 6 "read with no word stored"
+	$(CHECK) fifo_pipeline 6 "read of a word still in its word buffer"
 	$(CHECK) fifo_pipeline 7 "word consumed out of order"
 	$(CHECK) fifo_pipeline 8 "word consumed out of order"
 	$(CHECK) fifo_pipeline 9 "word consumed out of order"
+	$(CHECK) fifo_pipeline 10 "read of a word still in its word buffer"
 
 model-clean:
 	rm -rf $(BUILD)

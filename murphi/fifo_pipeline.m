@@ -21,6 +21,7 @@ const
   --   7 the flush leaves the packer's word buffers
   --   8 a mismatch keeps one word after the marker's word
   --   9 a mismatch keeps only the words before the marker's word
+  --  10 the request counts the words that close in the same cycle
   FAULT   : 0;
 
 type
@@ -41,8 +42,6 @@ type
 
   Stage : record
     valid  : boolean;
-    buffer : boolean;
-    slot   : Slot;
     word   : Entry;
     age    : Age;
   end;
@@ -73,9 +72,11 @@ var
   keep     : 0..HELD;
 
   -- ghosts: the number of the last mismatched marker's word while it is held,
-  -- and a mismatch that met a finished word
+  -- a mismatch that met a finished word, and a request made in the cycle in
+  -- which its word went to its bank
   mark     : Mark;
   shifted  : boolean;
+  close_request : boolean;
 
 procedure empty_entry(var e : Entry);
 begin
@@ -187,6 +188,7 @@ startstate "reset"
   undefine keep;
   mark := -1;
   shifted := false;
+  close_request := false;
 end;
 
 -- One core_clk cycle. Inputs: words the packer closes, the parser finishing
@@ -207,8 +209,6 @@ ruleset closes : 0..BUFFERS; finish : boolean; marker : 0..HELD do
     start_fill  : Addr;
     conflict    : boolean;
     read_issue  : boolean;
-    buffer_read : boolean;
-    bank_read   : boolean;
     write       : boolean;
     lose        : boolean;
     request     : boolean;
@@ -226,44 +226,33 @@ ruleset closes : 0..BUFFERS; finish : boolean; marker : 0..HELD do
     conflict := req.valid & !flush & banked > 0 & buffered > 0 & banked < WORDS
                 & bank(rptr) = bank(start_head);
     read_issue := req.valid & !flush & !(conflict & FAULT = 1);
-    buffer_read := read_issue & banked = 0;
-    bank_read := read_issue & banked > 0;
-    write := buffered > 0 & !flush & !buffer_read & banked < WORDS
-             & !(bank_read & bank(rptr) = bank(start_head));
+    write := buffered > 0 & !flush & banked < WORDS
+             & !(read_issue & bank(rptr) = bank(start_head));
     lose := conflict & FAULT = 2;
 
-    -- debinarizer request, against words closed and not yet read
+    -- debinarizer request, against words closed before this cycle and not yet read
     if FAULT = 6 then
       request := banked + buffered > 0;
+    elsif FAULT = 10 then
+      request := banked + buffered + closes > (req.valid ? 1 : 0);
     else
       request := banked + buffered > (req.valid ? 1 : 0);
     end;
     request := request & !mismatch & queued + outstanding < QUEUE
                & (!req.valid | read_issue);
 
-    -- read register, sampled before this edge writes any buffer
+    -- read register
     empty_stage(next_rdreg);
     if macro.valid then
       next_rdreg := macro;
       next_rdreg.age := macro.age + 1;
-      if macro.buffer then
-        assert slot[macro.slot].full "read with no word stored";
-        next_rdreg.word := slot[macro.slot];
-      end;
     end;
 
-    -- macro stage
+    -- macro stage, from the banks alone
     empty_stage(next_macro);
-    if buffer_read then
-      assert buffered > 0 "read with no word stored";
-      next_macro.valid := true;
-      next_macro.buffer := true;
-      next_macro.slot := start_head % BUFFERS;
-      next_macro.age := req.age + 1;
-    elsif bank_read then
+    if read_issue then
       assert mem[rptr].full "read with no word stored";
       next_macro.valid := true;
-      next_macro.buffer := false;
       next_macro.word := mem[rptr];
       next_macro.age := req.age + 1;
       empty_entry(mem[rptr]);
@@ -297,13 +286,11 @@ ruleset closes : 0..BUFFERS; finish : boolean; marker : 0..HELD do
     if write | lose then
       empty_entry(slot[start_head % BUFFERS]);
     end;
-    if macro.valid & macro.buffer then
-      empty_entry(slot[macro.slot]);
-    end;
 
     rptr := (rptr + (read_issue ? 1 : 0)) % WORDS;
-    banked := banked + (write | lose ? 1 : 0) - (bank_read ? 1 : 0);
-    buffered := buffered + closes - (write | lose | buffer_read ? 1 : 0);
+    banked := banked + (write | lose ? 1 : 0) - (read_issue ? 1 : 0);
+    buffered := buffered + closes - (write | lose ? 1 : 0);
+    close_request := request & write & banked = 1;
 
     -- word landing from the read register
     landing := rdreg.valid & !mismatch;
@@ -368,7 +355,7 @@ ruleset closes : 0..BUFFERS; finish : boolean; marker : 0..HELD do
       for a : Addr do
         make_stale(mem[a]);
       end;
-      if macro.valid & !macro.buffer then
+      if macro.valid then
         make_stale(macro.word);
       end;
       if rdreg.valid then
@@ -439,7 +426,7 @@ ruleset closes : 0..BUFFERS; finish : boolean; marker : 0..HELD do
       for a : Addr do
         renumber(mem[a]);
       end;
-      if macro.valid & !macro.buffer then
+      if macro.valid then
         renumber(macro.word);
       end;
       if rdreg.valid then
@@ -460,6 +447,11 @@ ruleset closes : 0..BUFFERS; finish : boolean; marker : 0..HELD do
 end;
 
 -- properties
+
+-- The head word is the oldest one still in a buffer, so a read of the head
+-- address would take a bank entry that has not been written.
+invariant "read of a word still in its word buffer"
+  !(req.valid & !mismatch & banked = 0 & buffered > 0);
 
 liveness "pipeline drains"
   drained();
@@ -485,6 +477,9 @@ cover "mismatch in the cycle the parser finishes a word, with a later word held"
   mismatch & shifted & exists i : 0..HELD-1 do
     i < windowed + queued & !held_stale(i) & held_seq(i) > mark
   end;
+
+cover "request made in the cycle in which its word goes to its bank"
+  close_request;
 
 cover "three reads in flight"
   outstanding = QUEUE;
