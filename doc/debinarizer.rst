@@ -15,7 +15,7 @@ A cycle can close two words (the partial word fills up, then a marker follows am
 
 Closed words wait in the buffer chosen by bit 0 of their word address.
 The head buffer is written to bank ``address mod 4`` at row ``address div 4`` whenever no read uses that bank in the same cycle, so a read always wins and the write waits a cycle.
-A read is registered on the same edges whether it comes from a bank or from a buffer:
+Reads take the banks alone and are registered on these edges:
 
 .. list-table::
    :header-rows: 1
@@ -25,14 +25,14 @@ A read is registered on the same edges whether it comes from a bank or from a bu
    * - 0
      - ``fifo_rd_req`` in the debinarizer
    * - 1
-     - bank address and chip enable at both macros of the bank, or the choice of the word buffer
+     - bank address and chip enable at both macros of the bank
    * - 2
-     - the bank's word after the 4:1 mux, or the buffer's word, in the read register (``rd_valid``)
+     - the bank's word after the 4:1 mux in the read register (``rd_valid``)
    * - 3
      - the word in one of the debinarizer's input registers
 
-A word counts as available from the edge at which it closes, so a request can reach a word that is still in its buffer.
-The FIFO then takes it from the buffer (the bypass) and never writes it to a bank.
+A word counts as available from the edge after the cycle in which it closes, and the debinarizer registers its request, so the request reaches the FIFO two cycles after the close at the earliest.
+By then the head buffer has written the word to its bank, so a request never finds its word in a buffer (the specification's Bin FIFO section gives the argument, and the FIFO asserts it).
 ``rd_available`` is formed from two registered counts and the request of the current cycle, so the debinarizer can request in consecutive cycles without taking a word twice.
 A flush (``spec_replay``) or a start clears the packer, both buffers, the addresses and the read pipeline at the next edge, so a read requested in the flush cycle or before it never reaches the read register.
 

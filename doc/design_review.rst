@@ -52,7 +52,7 @@ The last column names the test or run that covers it.
    * - DR8
      - A risk, not shown to fail: one regular bin a cycle leaves a ceiling near 1.2 bins a cycle, and a right prediction still costs a release round trip when the next bins fall outside the saved sets.
      - medium
-     - The rate is budgeted from the workload's bin statistics before the RTL, and the packer's word may bypass the banks when the FIFO is empty.
+     - The rate is budgeted from the workload's bin statistics before the RTL, and the packer's word may bypass the banks when the FIFO is empty. The budget meets the target without that bypass, and it is not built (specification, Bin FIFO section).
      - ``workload`` run's ``FIGURE bin_rate``, with stall and replay counts beside it; the rate budget.
    * - DR9
      - Sign-off feeds the supply over the block's M9 pins and adds the stated macro power to the macros' own Liberty power, about 3.7 mW a FIFO macro in all.

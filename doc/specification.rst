@@ -409,9 +409,40 @@ A read and a write that meet on one bank are decided for the read, and the packe
      - the word in the debinarizer's input register
 
 The packer writes a partial word, with padding records in the empty slots, in every cycle in which the engine hands it no record, and right after a marker or an end record, so the debinarizer never waits on records held in the packer.
-The read logic can also take a requested word that is still in a packer word buffer into the read register on the normal edge 2.
-The protocol model shows that this never happens: a word can be requested one edge after it closes, and it is written to its bank in that same cycle unless a read of the same bank wins, and such a read is always of a word four or more behind.
-A bypass straight into the debinarizer's input register is not built, because on the workload the round trip is set by the words that the parser still has to take, not by the read.
+
+Reads take the banks alone, because a request never finds its word still in a packer word buffer.
+Two registered steps of the handshake make sure of that.
+``fifo_rd_available`` in a cycle counts only the words closed before that cycle, less the words requested up to and including that cycle, and the debinarizer registers ``fifo_rd_req`` from it.
+A word that closes in cycle t is therefore requested in cycle t+2 at the earliest, and its buffer writes it to its bank in cycle t+1 if it is the oldest word in the buffers by then.
+In the closest case the word is read from its bank one cycle after its write, as in this example with an empty FIFO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Word 5 (bank 1)
+   * - t
+     - the packer closes word 5 (``close_count`` is 1)
+   * - t+1
+     - word 5 is in its buffer and counted as available, the debinarizer raises its request, and the buffer writes word 5 to bank 1
+   * - t+2
+     - ``fifo_rd_req`` is high and bank 1 is read at the row of word 5
+
+The RTL asserts, and the protocol model checks, that in a cycle in which ``fifo_rd_req`` is high and no flush or start is, the read address differs from the head address (the address of the oldest word still in a buffer, or the fill address when both buffers are empty).
+Take the first request that breaks it, in cycle c, for word n.
+Word n closed in cycle c-2 or earlier, and in cycle c-1 either no word was read or word n-1 was.
+Had the head been at word n in cycle c-1, word n would have gone to its bank then, because a bank write is held back only by a read of the same bank (a full FIFO and a flush are excluded here) and word n-1 lies in another bank.
+The head was therefore still at word n-1 in cycle c-1, with the read address at n-1 or n.
+Either the read of word n-1 in cycle c-1 met the head, or the read address had already passed the head, which takes such a read, so cycle c was not the first break.
+After a reset, a start or a flush every address is zero and no request is high in the next cycle, so no first break exists.
+A reader that counted the words closing in the current cycle would break the rule (the FIFO unit bench has such a run, which must fail).
+
+The plan allows the packer's word to go straight to the debinarizer's input register, around the banks, when the FIFO is empty, to shorten the release round trip.
+That shortcut is built nowhere in the RTL.
+The read from a word buffer that the FIFO had before commit e6bb8df was that shortcut's first form in the RTL, moved to the read register so that a read keeps its three edges.
+It could not shorten anything, because a request comes only after the word is in its bank, and it was removed.
+The bin rate budget takes the planned round trip of 8 cycles (1.155 bins a cycle on the workload) and lists 5 cycles with the shortcut (1.166) for comparison only, so the budget does not depend on it.
+The shortcut is still not built, because on the workload the round trip is set by the words that the parser still has to take, not by the read.
 
 A marker's round trip runs from the cycle in which it leaves the engine to the cycle in which ``spec_release`` or ``spec_replay`` is high.
 It takes at least 6 cycles: one to close the word, one for the request, three for the read and one for the compare register.
@@ -457,7 +488,7 @@ All of these run on ``core_clk``.
      - the engine has nothing to decode
    * - ``fifo_rd_req``, ``fifo_rd_available``
      - debinarizer, FIFO
-     - read request, and a word is there to be requested
+     - read request from a register, and a word closed before this cycle is left once this cycle's request is counted
    * - ``fifo_rd_valid``, ``fifo_rd_data``
      - FIFO, debinarizer
      - the word in the read register
@@ -559,6 +590,9 @@ A later change of the RTL needs a reason from a report, a review finding or a fa
    * - b7dd0ef
      - the FIFO's two word buffers are a packed array
      - sign-off's ``rtl`` check ended in an error on an unmapped memory cell
+   * - e6bb8df
+     - the FIFO's read from a packer word buffer (``bypass_read``, ``read_from_buffer`` and the buffer side of the read-register mux) is removed, and the FIFO asserts that no request meets a word still in its buffer
+     - the requirement that every cell serves the function, which the read broke because no request can reach it (Bin FIFO section)
 
 None of them changes the outline.
 
@@ -567,5 +601,5 @@ Open questions
 
 - The context table holds 186 entries, but the syntax that the block parses uses 154. The 32 others are allocated to range-extension and screen-content elements, which the block does not parse, so their flops are loaded at initialization and never read; synthesis may remove them. Whether to parse those elements or to shrink the table is for the product owner to decide.
 - Tiles, wavefronts and PCM are not parsed; the host must not start such a substream.
-- The sequencer's ``PH_TU`` handler, which starts a speculated residual after an inferred ``cbf_luma``, is never entered: ``cbf_luma`` is inferred only in inter CUs, and only intra residuals are speculated. Its logic serves no function and stays in the frozen RTL, like the FIFO read below.
-- The FIFO's read from a packer word buffer is unreachable (see the Bin FIFO section), so its logic serves no function. It stays in the frozen RTL until a change of the FIFO is made for another reason.
+- The sequencer's ``PH_TU`` handler, which starts a speculated residual after an inferred ``cbf_luma``, is never entered: ``cbf_luma`` is inferred only in inter CUs, and only intra residuals are speculated. Its logic serves no function and stays in the frozen RTL.
+- The plan's shortcut from the packer around the banks into the debinarizer's input register is not built (see the Bin FIFO section). The bin rate budget puts its gain on the workload at about 0.01 bins a cycle (a round trip of 5 cycles against the planned 8).
