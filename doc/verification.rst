@@ -241,7 +241,7 @@ Unit benches
      - Records and line-buffer writes against the case's files. With ``+expect_line_replays=1`` it also counts the replays that restore into a CTU that the engine had already ended, after the next CTU's line-buffer read, and fails if there are none (DR13). In run ``unit`` of the replay cases, ``ctb32_replay`` had 33 such replays and ``ctb16_replay`` 50 with releases 20 cycles late. A copy of the engine that leaves the line-buffer flops alone on a replay fails both cases and passes the old ``ctb32`` and ``ctb16``.
    * - ``cabac_bin_fifo_tb``
      - one, and one that must fail
-     - Record bursts with markers and end records at full and random rate, a slow reader that fills the FIFO, and 200 flushes in mid-traffic. Every record must arrive once and in order. The bench also counts the reads that come one cycle after their word's bank write, the closest a legal reader gets to a word still in its buffer, and fails if there are none (4,542 at e6bb8df). With ``+early_request=1`` the reader counts the words that close in the same cycle, and the run must stop on the FIFO's assertion that no request meets a word in its buffer.
+     - Record bursts with markers and end records at full and random rate, a slow reader that fills the FIFO, and 200 flushes in mid-traffic. Every record must arrive once and in order. The bench also counts the reads that come one cycle after their word's bank write, the closest a legal reader gets to a word still in its buffer, and fails if its full-rate part has none (840 there and 4,542 in the whole run). A copy whose reader waits four cycles after each close failed on that count. With ``+early_request=1`` the reader counts the words that close in the same cycle, and the run must stop on the FIFO's assertion that no request meets a word in its buffer.
    * - ``cabac_debin_tb``, ``cfg_unit_tb``, ``wrappers_tb``
      - one to three
      - The debinarizer on three cases, the register file and core control, and the SRAM, clock gate and synchronizer wrappers.
