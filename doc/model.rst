@@ -24,7 +24,7 @@ How it is built
    * - ``model/cabac_encoder.py``
      - the arithmetic encoder and the round trip of a generated case through the decoder
    * - ``model/gen_cases.py``
-     - the syntax generator, the ten cases and the check that each case still covers what it is for
+     - the syntax generator, the eleven cases and the check that each case still covers what it is for
    * - ``model/rate_budget.py``
      - the cycle estimate behind the rate budget
    * - ``model/test_model.py``
@@ -180,6 +180,14 @@ Cycles are the estimate of ``model/rate_budget.py`` with an 8-cycle release roun
      - 71
      - 12
      - 4,772
+   * - ``inferred_cbf``
+     - two P-slice substreams of a 128x64 picture with 64x64 CTBs, the second with ``cu_qp_delta`` in 16x16 groups. Most inter CUs keep an unsplit root TU without chroma, so ``cbf_luma`` is inferred before ``cu_qp_delta_abs`` and before luma residuals of 8x8, 16x16 and 32x32, also in CUs that follow a speculated residual
+     - 10,977
+     - 2,744
+     - 82.7 / 17.3 / 0.04
+     - 77
+     - 26
+     - 10,346
 
 The workload has 414 CUs, 34% of them intra, and 30% of the intra CUs are 8x8 with NxN partitions.
 Its inter CUs are skipped, merged or coded with MVDs, including AMP shapes, and its residual levels fall off with frequency, with means of 6 (intra) and 4.5 (inter) at DC.
@@ -200,17 +208,17 @@ Over all cases:
      - Union of all contexts
      - Union before the DC sub-block
    * - 0 (luma 4x4)
-     - 776
+     - 906
      - 20
      - 21
      - 7
    * - 1 (luma 8x8)
-     - 180
+     - 258
      - 26
      - 41
      - 24
    * - 2 (chroma 4x4)
-     - 464
+     - 631
      - 19
      - 21
      - 7

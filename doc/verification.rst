@@ -222,7 +222,7 @@ A few plusargs help when a run fails: ``+case=NAME`` decodes another case in the
 Unit benches
 ------------
 
-``make unit`` builds each unit bench in Verilator and runs it (``tb/unit/run_units.sh``), 23 runs in about four minutes on four threads.
+``make unit`` builds each unit bench in Verilator and runs it (``tb/unit/run_units.sh``), 24 runs in about two minutes on four threads.
 
 .. list-table::
    :header-rows: 1

@@ -11,8 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cabac_encoder import encode_case  # noqa: E402
 from cabac_model import context_use, statistics, write_case  # noqa: E402
 from tables import CTX  # noqa: E402
-from syntax import (CODE_RESIDUAL, KIND_LUMA_8X8, PART_2Nx2N, PART_NxN, PRED_BI, PRED_L0, PRED_L1, SCAN,  # noqa: E402
-                    SLICE_B, SLICE_I, SLICE_P, Params, scan_of_mode)
+from syntax import (CODE_CU, CODE_RESIDUAL, CODE_TU, KIND_LUMA_8X8, PART_2Nx2N, PART_NxN, PRED_BI,  # noqa: E402
+                    PRED_L0, PRED_L1, SCAN, SLICE_B, SLICE_I, SLICE_P, Params, scan_of_mode)
 
 # profiles: probabilities of the generated syntax
 BASE = {
@@ -394,6 +394,17 @@ def corner_of(p, x, y):
     return (((x >> p.log2_ctb) << p.log2_ctb) + ctb - 8, ((y >> p.log2_ctb) << p.log2_ctb) + ctb - 8)
 
 
+def inferred_luma(gen, name, info):
+    """Inter CUs keep their root TU whole and mostly without chroma, so cbf_luma is inferred."""
+    if info.get("intra", True) or info.get("depth") != 0:
+        return None
+    if name == "split_transform_flag":
+        return 0
+    if name == "cbf_chroma":
+        return 0 if gen.rng.random() < 0.85 else None
+    return None
+
+
 # the cases
 
 def base_params(**changes):
@@ -499,6 +510,18 @@ def case_features():
     return [(first, Generator(61, first, 5, profile), False), (second, Generator(62, second, 4, profile), False)]
 
 
+def case_inferred_cbf():
+    common = dict(slice_type=SLICE_P, slice_qp=29, max_num_merge_cand=3, num_ref_idx_l0_minus1=1, log2_ctb=6,
+                  log2_min_cb=3, log2_min_tb=2, log2_max_tb=5, max_th_depth_intra=1, max_th_depth_inter=1,
+                  width=128, height=64)
+    profile = {"split": [1.0, 0.4, 0.6], "intra": 0.3, "nxn": 0.6, "skip": 0.15, "root_cbf": 1.0,
+               "mispredict": 0.3, "density": {True: 0.5, False: 0.4}}
+    first = base_params(**common)
+    second = base_params(cu_qp_delta_enabled=1, diff_cu_qp_delta_depth=2, **common)
+    return [(first, ForcedGenerator(91, first, 2, profile, inferred_luma), False),
+            (second, ForcedGenerator(92, second, 2, profile, inferred_luma), False)]
+
+
 CASES = {
     "small": case_small,
     "intra": case_intra,
@@ -510,6 +533,7 @@ CASES = {
     "features": case_features,
     "ctb32_replay": lambda: case_ctb_replay(5, 81, 160, 128),
     "ctb16_replay": lambda: case_ctb_replay(4, 82, 112, 64),
+    "inferred_cbf": case_inferred_cbf,
 }
 
 
@@ -534,6 +558,26 @@ def last_residuals(substream):
     for ctu, speculated, replay in substream.residuals:
         last[ctu] = (next(speculations)["c_idx"], replay) if speculated else (0, False)
     return last
+
+
+def inferred_tus(substreams):
+    """TUs whose cbf_luma is inferred: what follows them, and whether the CU before theirs was speculated."""
+    found = []
+    for sub in substreams:
+        codes = [(r >> 7) & 0xFF for r in sub.records]
+        speculated = [x["record_index"] for x in sub.speculations]
+        cu_starts = [i for i, code in enumerate(codes) if code == CODE_CU]
+        for i, code in enumerate(codes):
+            if code != CODE_TU or codes[i - 1] in (CTX["cbf_luma"], CTX["cbf_luma"] + 1):
+                continue
+            follower = sub.records[i + 2]
+            byte = ((follower >> 15) << 7) | (follower & 0x7F)
+            size = 4 << ((byte >> 4) & 3) if codes[i + 2] == CODE_RESIDUAL else None
+            starts = [c for c in cu_starts if c < i]
+            before = starts[-2] if len(starts) > 1 else 0
+            after_speculation = any(before <= x < starts[-1] for x in speculated)
+            found.append((codes[i + 2], size, after_speculation))
+    return found
 
 
 def requirements(name, substreams):
@@ -568,6 +612,14 @@ def requirements(name, substreams):
         missed = [ctu for ctu, (c_idx, replay) in ends.items() if c_idx and replay]
         if len(missed) < 0.75 * substreams[0].ctu_count:
             missing.append("three quarters of the CTUs ending on a replayed chroma residual")
+    if name == "inferred_cbf":
+        tus = inferred_tus(substreams)
+        if not any(code == CTX["cu_qp_delta_abs"] for code, size, after in tus):
+            missing.append("an inferred cbf_luma before cu_qp_delta_abs")
+        if not {8, 16, 32} <= {size for code, size, after in tus}:
+            missing.append("an inferred cbf_luma before a luma residual of 8, 16 and 32")
+        if not any(after for code, size, after in tus):
+            missing.append("an inferred cbf_luma in the CU after a speculated residual")
     if name == "features":
         sao = syntax_words(substreams, 0xA)
         types = {((w >> 58) & 3, (w >> 56) & 3) for w in sao}
