@@ -69,7 +69,9 @@ The split and skip contexts come from two arrays of eight entries, ``{skip, dept
 
 Information records are sent with the regular bin that follows them where the four record places allow.
 The CU start and the group start are owed through the flags ``pend_cu`` and ``pend_group``, set where the next step is chosen, and go out with the next regular bin.
-The TU start and flags go out with ``cbf_luma``. Where ``cbf_luma`` is inferred they go out with the next regular bin (``pend_tu``), unless that bin opens a speculated residual, whose marker would make five records; then they take a step of their own.
+The TU start and flags go out with ``cbf_luma``. Where ``cbf_luma`` is inferred they go out with the next regular bin (``pend_tu``), which is ``cu_qp_delta_abs`` or the first bin of an inter CU's luma residual.
+That residual is never speculated, so no marker can make the step's records five.
+Phase code 42 is unused. It belonged to a step of its own for these records (``PH_TU``), which no stream reaches, and renumbering the later phases after its removal made the synthesized block 549 cells larger.
 Sign flags and remainders share one bypass step: the signs run on into the first remainder, a prefix into its suffix, and the step ends when a remainder is finished.
 
 The walk from one group, residual, TU or CU to the next is done inside the step that ends the previous one, so most of the syntax has no step without bins.

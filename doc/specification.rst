@@ -320,6 +320,14 @@ The scan of a mode follows the standard: modes 6 to 14 give ``scanIdx`` 2 (verti
    * - 2
      - intra chroma, 4x4
 
+Every other residual has ``scanIdx`` 0 (HEVC, subclause 7.4.9.11) and is never speculated.
+This fixes the records that follow an inferred ``cbf_luma``.
+The standard leaves ``cbf_luma`` out of the stream, and infers it to be 1, only at transform depth 0 of a CU that is not intra and only when ``cbf_cb`` and ``cbf_cr`` of that depth are both 0 (subclauses 7.3.8.8 and 7.4.9.8).
+Such a TU covers the whole CU and has no chroma residual, so the next regular bin is either ``cu_qp_delta_abs`` or the first bin of an unspeculated luma residual of 8x8 to 32x32.
+The engine sends the TU start and TU flags records with that bin, and no marker can join them, so the step holds at most four records.
+For example, a 16x16 inter CU with ``split_transform_flag`` 0 and both chroma flags 0 gives in one step the TU start, the TU flags with ``cbf_luma`` set, the residual start of its 16x16 luma residual and the first ``last_sig_coeff_x_prefix`` bin.
+An assertion in the engine checks in every step that it hands at most four records, and the case ``inferred_cbf`` takes this path before ``cu_qp_delta_abs`` and before luma residuals of all three sizes.
+
 A checkpoint holds range, offset, the aligner position, the sequencer state needed to restart the residual, and the kind's saved set of at most 30 contexts (210 bits).
 Up to six checkpoints can be open.
 While checkpoints are open, the engine decodes a regular bin only if its context lies in the saved set of every open checkpoint, and otherwise stalls until they resolve.
@@ -542,7 +550,7 @@ RTL freeze
 
 The RTL is frozen at commit 191e9e8.
 Its first full synthesis at that commit sized the outline at 52% utilization: the core is 198.18 um by 132.30 um and the die 200.34 um by 134.46 um (26,937 um2), fixed in the flow's outline settings.
-A later change of the RTL needs a reason from a report, a review finding or a failing test, and a change of the architecture goes through the same review as the plan.
+A later change of the RTL needs a reason from a requirement, a report, a review finding or a failing test, and a change of the architecture goes through the same review as the plan.
 
 .. list-table:: RTL changes since the freeze
    :header-rows: 1
@@ -559,6 +567,9 @@ A later change of the RTL needs a reason from a report, a review finding or a fa
    * - b7dd0ef
      - the FIFO's two word buffers are a packed array
      - sign-off's ``rtl`` check ended in an error on an unmapped memory cell
+   * - bf792c7
+     - the sequencer's separate TU step (``PH_TU``) is removed, so the records of an inferred ``cbf_luma`` always go with the next regular bin
+     - the requirement that every cell serves the function, because no stream reaches that step (see Speculation and checkpoints)
 
 None of them changes the outline.
 
@@ -567,5 +578,4 @@ Open questions
 
 - The context table holds 186 entries, but the syntax that the block parses uses 154. The 32 others are allocated to range-extension and screen-content elements, which the block does not parse, so their flops are loaded at initialization and never read; synthesis may remove them. Whether to parse those elements or to shrink the table is for the product owner to decide.
 - Tiles, wavefronts and PCM are not parsed; the host must not start such a substream.
-- The sequencer's ``PH_TU`` handler, which starts a speculated residual after an inferred ``cbf_luma``, is never entered: ``cbf_luma`` is inferred only in inter CUs, and only intra residuals are speculated. Its logic serves no function and stays in the frozen RTL, like the FIFO read below.
 - The FIFO's read from a packer word buffer is unreachable (see the Bin FIFO section), so its logic serves no function. It stays in the frozen RTL until a change of the FIFO is made for another reason.
