@@ -116,6 +116,29 @@ model-test:
 unit:
 	tb/unit/run_units.sh $(BUILD)/unit $(THREADS)
 
+# Workload bin rate at another lane count, for the sizing table: make bench-rate LANES=8
+# The run passes only with its pass line and a bin-rate figure. RATE_ARGS adds plusargs.
+LANES ?= 4
+RATE_ARGS ?=
+RATE_BUILD = build/rate/lanes$(LANES)
+RATE_BENCH_FILES = $(shell python3 flow/design.py $(DESIGN_JSON) bench.files)
+RATE_BENCH_TOP = $(shell python3 flow/design.py $(DESIGN_JSON) bench.top)
+
+.PHONY: bench-rate
+bench-rate:
+	@mkdir -p $(RATE_BUILD)
+	@printf '%s\n' $(RTL_FILES) sim/ICGx1_ASAP7_75t_L.sv $(RATE_BENCH_FILES) > $(RATE_BUILD)/files.f
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+		--top-module $(RATE_BENCH_TOP) --Mdir $(RATE_BUILD)/obj -o bench +define+BENCH_LANES -GLANES=$(LANES) \
+		-f $(RATE_BUILD)/files.f > $(RATE_BUILD)/build.log 2>&1 \
+		|| { tail -n 20 $(RATE_BUILD)/build.log; echo "bench-rate: build failed at $(LANES) lanes"; exit 1; }
+	@$(RATE_BUILD)/obj/bench +test=workload $(RATE_ARGS) +period_ns=1.25 > $(RATE_BUILD)/workload.log 2>&1; status=$$?; \
+	grep -E '^(run |FIGURE|BENCH)' $(RATE_BUILD)/workload.log; \
+	if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(RATE_BUILD)/workload.log || grep -q 'BENCH FAIL' $(RATE_BUILD)/workload.log \
+		|| ! grep -q '^FIGURE bin_rate ' $(RATE_BUILD)/workload.log; then \
+		echo "bench-rate: workload run failed at $(LANES) lanes, see $(RATE_BUILD)/workload.log"; exit 1; \
+	fi
+
 # Sign-off of the routed block: the sign-off command, then the project's own checks.
 # SIGNOFF_ARGS takes further options, such as --record for a run whose figures are kept.
 SIGNOFF_ARGS ?=
