@@ -203,6 +203,41 @@ Sign-off takes ``bench_max_fifo_read_cycles`` and ``bench_max_replay_cycles`` ov
      - every run
      - ``PERF_MAX_REPLAY`` at the end
 
+The workload's rate at other lane counts comes from ``make bench-rate LANES=N`` (see below).
+On the RTL of 7bc9547 with the bench of 55e1672 it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``bin_rate``
+     - ``workload_cycles``
+     - ``stall_cycles``
+     - ``replays``
+     - ``fifo_read_cycles``
+     - ``replay_cycles``
+   * - 4
+     - 1.120
+     - 43,442
+     - 799
+     - 90
+     - 3
+     - 3
+   * - 8
+     - 1.131
+     - 43,027
+     - 469
+     - 90
+     - 3
+     - 3
+   * - 16
+     - 1.132
+     - 42,984
+     - 433
+     - 90
+     - 3
+     - 3
+
 Running it
 ----------
 
@@ -217,12 +252,17 @@ By hand, from the project's root, with the files of ``design.json`` (RTL, then t
 
 The four-state simulator takes the same list and plusargs and is used for the X checks.
 
+The bench has a parameter ``LANES`` (default 4), which reaches the design only in a build that defines ``BENCH_LANES``, because sign-off must judge the design at its own parameters.
+``make bench-rate LANES=8`` builds the bench that way in ``build/rate/lanes8`` with ``-GLANES=8`` and runs ``+test=workload`` alone.
+It prints the figures and fails unless the run ends with ``BENCH PASS`` and has printed ``FIGURE bin_rate``. ``RATE_ARGS`` adds plusargs, and ``RATE_ARGS=+cases=build/no_cases`` makes it fail.
+A build that sets ``LANES`` without ``BENCH_LANES`` fails at the start of every run.
+
 A few plusargs help when a run fails: ``+case=NAME`` decodes another case in the same procedure, ``+cases=DIR`` reads the cases from another folder (a copy with one word changed must fail), ``+traffic=steady`` or ``+traffic=random`` overrides the run's traffic, and ``+watchdog_cycles=N`` moves the watchdog.
 
 Unit benches
 ------------
 
-``make unit`` builds each unit bench in Verilator and runs it (``tb/unit/run_units.sh``), 23 runs in about four minutes on four threads.
+``make unit`` builds each unit bench in Verilator and runs it (``tb/unit/run_units.sh``), 25 runs in about two and a half minutes on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -238,10 +278,20 @@ Unit benches
      - Substreams with ``00 00 03 01``, ``00 00 03 00``, ``00 00 00 03``, ``00 00 03 03`` and ``00 00 03`` at all 16 byte offsets and across words, consumed at seven rates. The window must show exactly the bytes given (DR14), and the last bits of a substream must be shown with no further word. With ``+expect_removed=1`` the bench expects the 0x03 bytes removed and must fail.
    * - ``cabac_engine_tb``
      - every case, and the two replay cases with slow releases
-     - Records and line-buffer writes against the case's files. With ``+expect_line_replays=1`` it also counts the replays that restore into a CTU that the engine had already ended, after the next CTU's line-buffer read, and fails if there are none (DR13). In run ``unit`` of the replay cases, ``ctb32_replay`` had 33 such replays and ``ctb16_replay`` 50 with releases 20 cycles late. A copy of the engine that leaves the line-buffer flops alone on a replay fails both cases and passes the old ``ctb32`` and ``ctb16``.
-   * - ``cabac_bin_fifo_tb``, ``cabac_debin_tb``, ``cfg_unit_tb``, ``wrappers_tb``
-     - one to three
-     - FIFO banks and read latency, the debinarizer on three cases, the register file and core control, and the SRAM, clock gate and synchronizer wrappers.
+     - Records and line-buffer writes against the case's files, and in every run that a step which waited for the record register (``out_ok`` low with every other stall condition clear) hands records when it goes ahead. With ``+expect_line_replays=1`` it also counts the replays that restore into a CTU that the engine had already ended, after the next CTU's line-buffer read, and fails if there are none (DR13). In run ``unit`` of the replay cases, ``ctb32_replay`` had 33 such replays and ``ctb16_replay`` 50 with releases 20 cycles late. A copy of the engine that leaves the line-buffer flops alone on a replay fails both cases and passes the old ``ctb32`` and ``ctb16``.
+   * - ``cabac_debin_tb``
+     - ``small``, ``intra`` and ``mispredict`` at eight lanes, ``intra`` at four lanes, and ``intra`` with the derivation hold
+     - The FIFO, the debinarizer and both ports on the case's records, every word against the case's files. In every cycle the records handed to the lanes must be the batch that the debinarizer page gives, worked out by the bench from the window (see below).
+   * - ``cabac_bin_fifo_tb``, ``cfg_unit_tb``, ``wrappers_tb``
+     - one each
+     - FIFO banks and read latency, the register file and core control, and the SRAM, clock gate and synchronizer wrappers.
+
+The batch check takes as coefficient records the significance, greater-than-one, greater-than-two, sign and remaining-level bins, the significant-without-a-flag record, and the records that pass through the lanes with no effect (last position, ``coded_sub_block_flag``, padding).
+A batch is the run of such records from the parser's position, at most ``LANES`` of them and within the valid window words, and it ends after the last bin of a ``coeff_abs_level_remaining``.
+No batch is taken in a cycle with a start or ``spec_replay``.
+The debinarizer page also says that the parser holds while an intra mode is derived, but the RTL still hands padding records to the lanes in those two cycles (13 batches on ``intra`` at eight lanes, 5 at four).
+They have no effect on the output, so the other runs count them without failing, and the run ``debin_intra_derivation_hold`` (``+derivation_hold=1``) fails on them.
+It is a listed miss until the page or the RTL changes.
 
 What is not covered
 -------------------
@@ -263,29 +313,30 @@ Mutants
 
 The mutant check of sign-off (``--only mutants`` on the RTL of b7dd0ef with the 17 runs, default draw) passed both bars with five survivors of 53 mutants: 44 caught, 3 equivalent and 1 that hung the bench.
 A sixth survivor of the same draw, ``!in_reset`` stuck at 1 in the start acceptance of ``cabac_cfg.sv``, is caught since the ``regs`` run writes ``START`` in the cycles in which ``CORE_IN_RESET`` is high.
-None of the five can be seen at the ports:
+The top-level bench cannot see them at the ports. The unit benches now kill two, a third cannot be observed by any test, and the two in ``PH_TU`` go with the handler's removal from the RTL.
+Each kill was shown on a copy of the RTL under ``build/`` with the one mutation made by hand: the check fails on the copy and passes on the RTL of 7bc9547.
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Mutation
-     - Why the bench misses it
+     - Answer
    * - ``cabac_debin_lane.sv``, lane 4
-     - ``greater2_flag`` stuck at 0 in the significance term
-     - it only ends a coefficient batch one cycle early, and lane 0 takes the record in the next cycle (13 cycles more on the workload, rate 1.1309), and the interface gives no cycle count
+     - ``greater2_flag`` stuck at 0 in the coefficient term
+     - Killed by the batch check of ``cabac_debin_tb`` at eight lanes. On the mutated copy ``debin_small``, ``debin_intra`` and ``debin_mispredict`` fail with 3, 48 and 8 batches of four records where the rule gives five to eight, and on the RTL they pass with none off the rule. The mutant ends a batch a cycle early and changes no word (13 cycles more on the workload). Note that lane 4 exists only from eight lanes on, so the build's four lanes cannot hold this mutant.
    * - ``cabac_debin.sv``, SAO offsets
-     - ``last_bin`` stuck at 1
-     - every bin then writes the running count, but the last bin writes the same slot again before the SAO word is sent
+     - ``last_bin`` stuck at 1 in the write of the offset slot
+     - Stays, because no test can observe it. The slot that the mutant writes at every bin is the offset still being decoded, its last bin writes the final count, and the SAO word that reads the slots is formed only after the component's last SAO bin, with the parser holding until it is sent. On the mutated copy all ten cases of ``cabac_debin_tb``, with 20% wrong markers and ready high 70% of the time, give the same words in the same number of cycles as the RTL.
    * - ``cabac_engine_step.sv``, residual start
      - the scan of partition 2 stuck at bit 0, in the residual start inlined into ``PH_TU``
-     - that copy is used only for intra CUs, and ``PH_TU`` is entered only from the branch for a non-intra CU, so no reachable state uses it
+     - Left to the RTL change that removes the unreachable ``PH_TU`` handler. ``PH_TU`` is entered only from the branch for a non-intra CU, so no reachable state uses this copy.
    * - ``cabac_engine.sv``, silent phase
      - the CTU line-buffer phase dropped from the silent set
-     - the engine waits one cycle more only when the CTU record is held back, and records and their order stay the same
+     - Killed by ``cabac_engine_tb``. The mutant lets the line-buffer step wait for the record register with no record to hand, and the register-wait check fails on ``ctb16``, ``ctb16_replay``, ``ctb32_replay``, ``dependent``, ``features`` and ``workload`` (1 to 48 such waits), while it passes on every case on the RTL. The old reason, that records stay the same, was wrong. The line-buffer macro's output is valid only in the cycle after its read, so the extra wait takes the above row's split and skip flags from an invalid word, and the engine bench as it stood at 7bc9547 already fails on five of those cases through its record compare. The top-level bench does not drive ``rec_ready``, and it presumably missed the mutant because the FIFO seldom lowers it in the cycle after a CTU start.
    * - ``cabac_engine_step.sv``, speculation test in ``PH_TU``
      - ``log2 == 2`` inverted
-     - in the same unreachable ``PH_TU`` handler as the scan mutant
+     - Left to the same RTL change, for the same reason.
 
 The first draw at RTL 191e9e8 (run ``signoff-mutants``) left nine survivors. Three of them (an initValue bit, a checkpoint payload bit and a chroma cbf select) are not in this draw, since the RTL and the bench changed.
 
