@@ -292,9 +292,9 @@ Unit benches
 The batch check takes as coefficient records the significance, greater-than-one, greater-than-two, sign and remaining-level bins, the significant-without-a-flag record, and the records that pass through the lanes with no effect (last position, ``coded_sub_block_flag``, padding).
 A batch is the run of such records from the parser's position, at most ``LANES`` of them and within the valid window words, and it ends after the last bin of a ``coeff_abs_level_remaining``.
 No batch is taken in a cycle with a start or ``spec_replay``.
-The debinarizer page also says that the parser holds while an intra mode is derived, but the RTL still hands padding records to the lanes in those two cycles (13 batches on ``intra`` at eight lanes, 5 at four).
-They have no effect on the output, so the other runs count them without failing, and the run ``debin_intra_derivation_hold`` (``+derivation_hold=1``) fails on them.
-It is a listed miss until the page or the RTL changes.
+No batch is taken either while an intra mode is derived, as the debinarizer page gives it.
+The RTL of 7bc9547 still handed padding records to the lanes in those two cycles (13 batches on ``intra`` at eight lanes, 5 at four), which the run ``debin_intra_derivation_hold`` (``+derivation_hold=1``) failed on.
+The coefficient batch now holds with the parser, and that run passes with none.
 
 What is not covered
 -------------------
