@@ -127,7 +127,6 @@ unit:
 
 # Workload bin rate at another lane count, for the sizing table: make bench-rate LANES=8
 # The run passes only with its pass line and a bin-rate figure. RATE_ARGS adds plusargs.
-LANES ?= 4
 RATE_ARGS ?=
 RATE_BUILD = build/rate/lanes$(LANES)
 RATE_BENCH_FILES = $(shell python3 flow/design.py $(DESIGN_JSON) bench.files)
@@ -135,6 +134,7 @@ RATE_BENCH_TOP = $(shell python3 flow/design.py $(DESIGN_JSON) bench.top)
 
 .PHONY: bench-rate
 bench-rate:
+	@test -n "$(LANES)" || { echo "bench-rate: give the lane count, as in make bench-rate LANES=4"; exit 1; }
 	@mkdir -p $(RATE_BUILD)
 	@printf '%s\n' $(RTL_FILES) sim/ICGx1_ASAP7_75t_L.sv $(RATE_BENCH_FILES) > $(RATE_BUILD)/files.f
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
