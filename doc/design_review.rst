@@ -84,3 +84,8 @@ The last column names the test or run that covers it.
      - medium
      - The interface states that the host removes them and that the block takes every byte as slice data.
      - Aligner unit bench with 00 00 03 sequences at every byte offset.
+   * - DR15
+     - The plan sets ``LANES`` to come nearest 50,000 placed cells once synthesis gives the area. At eight lanes the block synthesized to 56,230 cells and had 69,373 after routing, about 2,000 cells further from the plan than at four lanes.
+     - medium
+     - ``LANES`` is 4 (53,973 cells from synthesis and 58,423 after placement at the new freeze), the rate target at four lanes is 1.0 bins a cycle, and the outline was derived again at a new RTL freeze. The sizing table of the specification gives all three counts.
+     - ``make bench-rate`` at 4, 8 and 16 lanes (1.120, 1.131, 1.132), the workload run in every sign-off, runs ``sizing-4``, ``sizing-8`` and ``sizing-16``.

@@ -560,16 +560,55 @@ AXI4-Lite signals have 1.1 ns in and out against the 2.5 ns ``cfg_clk``.
 The regular-bin loop (context state, rLPS, range and offset update, renormalization, the state write-back and the next context's selection) closes in one 1.25 ns cycle at SS (0.63 V, 100 C) with 5% OCV.
 Synthesis maps to LVT, and SLVT stands on the loop and a few other critical paths, up to 32% of the cells.
 
+Sizing
+------
+
+The number of coefficient lanes (``LANES``, 4 to 16) is the block's sizing parameter, set to come nearest the planned 50,000 placed cells once synthesis gives the area.
+The lanes are combinational, so the count changes cells and the coefficient rate but no register.
+At commit 48b1abc, with the frozen outline and the same flow, the three counts give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Synthesized cells
+     - Cells after placement
+     - Workload bin rate
+   * - 4
+     - 53,973
+     - 58,423
+     - 1.120
+   * - 8
+     - 55,745
+     - 60,473
+     - 1.131
+   * - 16
+     - 58,460
+     - 63,225
+     - 1.132
+
+The cells come from ``make synth`` and ``make place`` (runs ``sizing-4``, ``sizing-8`` and ``sizing-16``), the rates from ``make bench-rate`` (runs ``rate-4``, ``rate-8`` and ``rate-16``), the workload run of the testbench built for that lane count.
+Four lanes come nearest the plan, so the block is built with ``LANES`` = 4, for which the rate target is 1.0 bins a cycle.
+At four lanes the workload loses 1% of its rate, because a group's coefficient records take more cycles in the debinarizer while the engine is rarely waiting on the FIFO.
+The planned size is corrected to what the 4-lane build measures: about 54,000 cells from synthesis and 58,400 after placement, with scan, taps and repair buffers.
+
 Floorplan
 ---------
 
-The outline is a rectangle of 1.5 to 1 with its long side north, sized for 52% utilization (cells, taps and macros over the core) at the first synthesis, and is fixed at RTL freeze.
+The outline is a rectangle of 1.5 to 1 with its long side north, sized for 52% utilization (cells, taps and macros over the core) at the synthesis of the RTL freeze, and is fixed there.
 The north edge carries the 454 data pins of the neighbour's channel, west to east: ``bs_data[0]`` to ``bs_data[127]``, ``bs_valid``, ``bs_ready``, ``syn_data[0]`` to ``syn_data[63]``, ``syn_valid``, ``syn_ready``, ``coef_data[0]`` to ``coef_data[255]``, ``coef_valid``, ``coef_ready``.
 The south edge carries the AXI4-Lite port at the west end, the clocks and the reset in the middle and the scan ports at the east end.
 
 Under the north edge lies a strip of port registers: the aligner's input registers at the west end, the syntax packer next and the coefficient packer over the east half.
 The engine stands below the aligner, west of the centre, in its own placement region with the context table, and the line buffer macro stands at the west edge facing it.
 The debinarizer and its lanes stand below the coefficient packer.
+
+The engine's placement region starts beside the line buffer's halo and fills the height between the FIFO row (with eight rows to spare) and the north strip, 63.3 um at the freeze.
+Its width gives the engine's cells, as they stand after the scan swap, a density of 0.6 (110.8 um, 4,210 um2 of cells in 7,016 um2).
+The density is chosen for the region's fill after routing: the engine's own cells barely grow after the scan swap, while the placer puts clock-tree, hold and repair buffers and taps among them, measured at about 7 to 10 points of the region's area (run ``freeze-1``: 59.9% own cells and 67.2% in all after the ECO).
+At 0.6 the region therefore ends near 70% full, which leaves the router and the last repairs room.
+Before the freeze the region had the same density but stopped at the middle of the core, so it held the engine at 0.76 and was 94% full after the ECO (run ``region-cap``), and one context-table leaf buffer was placed 30 um from its registers.
+The region may now reach past the middle of the block, as long as its own centre stays west of it.
 The eight FIFO macros stand in one row above the south strip, bank 0 at the west, the two macros of each bank mirrored so that their pins face a shared channel that holds the bank's read mux and read register.
 
 Signals route on M1 to M7 and the supply on M8 and M9, whose M9 straps are the block's supply pins.
@@ -579,11 +618,15 @@ The block is the chip's only level below the chip grid, so the drop above its M9
 RTL freeze
 ----------
 
-The RTL is frozen at commit 191e9e8.
-Its first full synthesis at that commit sized the outline at 52% utilization: the core is 198.18 um by 132.30 um and the die 200.34 um by 134.46 um (26,937 um2), fixed in the flow's outline settings.
+The RTL is frozen at commit 48b1abc.
+Its synthesis at that commit sized the outline at 52% utilization and 1.5 to 1: the core is 196.344 um by 131.220 um and the die 198.504 um by 133.380 um (26,476.5 um2).
+``make outline`` derives these from the synthesis and writes them to ``flow/outline.tcl``, which every later floorplan reads.
 A later change of the RTL needs a reason from a requirement, a report, a review finding or a failing test, and a change of the architecture goes through the same review as the plan.
 
-.. list-table:: RTL changes since the freeze
+The first freeze was at commit 191e9e8 with eight lanes (core 198.18 um by 132.30 um, die 26,937.7 um2).
+The new freeze takes these changes, each with its reason:
+
+.. list-table:: RTL changes between the first freeze and this one
    :header-rows: 1
 
    * - Commit
@@ -598,14 +641,23 @@ A later change of the RTL needs a reason from a requirement, a report, a review 
    * - b7dd0ef
      - the FIFO's two word buffers are a packed array
      - sign-off's ``rtl`` check ended in an error on an unmapped memory cell
+   * - 7bc9547
+     - ``LANES`` is 4 by default
+     - the requirement to come nearest the planned size (see Sizing and DR15)
    * - e6bb8df
      - the FIFO's read from a packer word buffer (``bypass_read``, ``read_from_buffer`` and the buffer side of the read-register mux) is removed, and the FIFO asserts that no request meets a word still in its buffer
      - the requirement that every cell serves the function, which the read broke because no request can reach it (Bin FIFO section)
    * - bf792c7
      - the sequencer's separate TU step (``PH_TU``) is removed, so the records of an inferred ``cbf_luma`` always go with the next regular bin
      - the requirement that every cell serves the function, because no stream reaches that step (see Speculation and checkpoints)
+   * - a4baae1
+     - the coefficient batch holds with the parser while an intra mode is derived
+     - the debinarizer unit run ``debin_intra_derivation_hold`` failed on 13 batches of padding records in those cycles, where the debinarizer page has the parser hold
+   * - 48b1abc
+     - the two ``mvp_l`` flags of a prediction unit are one packed 2-bit register instead of a one-bit unpacked array
+     - sign-off's ``rtl`` check found ``syn_word[42]`` and ``[43]`` different, because its reader numbers the bits of a one-bit unpacked array the other way round from synthesis and so paired the two flags crosswise (``runs/rtl_check_names.rst``)
 
-None of them changes the outline.
+No RTL change has been made since this freeze.
 
 Open questions
 --------------
