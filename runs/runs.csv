@@ -12,3 +12,12 @@ skew-check,clock_slew_and_port_skew.rst,93a6838,final,0.019,0.000,-0.043,0,,,,
 signoff-3,clock_slew_and_port_skew.rst,6a8e357,final,0.023,0.000,0.002,0,0,,,
 signoff-4,signoff_clean_pass.rst,bf80d5a,final,0.015,0.000,0.003,0,0,9450.0,69373,13.6
 signoff-6,signoff_clean_pass.rst,82f8bb2,final,0.015,0.000,0.003,0,0,9450.0,69373,13.6
+region-cap,new_freeze.rst,7bc9547,eco,0.000,0.000,0.000,0,,,,
+sizing-4,new_freeze.rst,48b1abc,place,0.053,0.000,-0.024,0,,8437.6,58423,18.5
+sizing-8,new_freeze.rst,48b1abc,place,0.030,0.000,-0.025,0,,8689.1,60473,20.7
+sizing-16,new_freeze.rst,48b1abc,place,0.039,0.000,-0.025,0,,9026.7,63225,22.9
+rate-4,new_freeze.rst,48b1abc,bench,,,,,,,,
+rate-8,new_freeze.rst,48b1abc,bench,,,,,,,,
+rate-16,new_freeze.rst,48b1abc,bench,,,,,,,,
+rtl-probe-1,rtl_check_names.rst,7bc9547,global_place,,,,,,,,
+freeze-1,new_freeze.rst,48b1abc,final,0.035,0.000,0.002,0,,,,
