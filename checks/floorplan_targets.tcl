@@ -4,6 +4,7 @@
 # TARGET_DEF at a copy of the DEF with two north pins swapped.
 
 source [file join [file dirname [info script]] .. flow config.tcl]
+source [file join [file dirname [info script]] pin_order.tcl]
 
 set build $::env(FLOW_BUILD)
 set top $::env(FLOW_TOP)
@@ -11,16 +12,6 @@ set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "place"}
 set def [expr {[info exists ::env(TARGET_DEF)] ? $::env(TARGET_DEF) : "$build/$stage/$top.def"}]
 set chain_file $build/global_place/scan_chains.tsv
 set platform $::env(FLOW_HOME)/platforms/asap7
-set failures 0
-
-proc check {condition message} {
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "ok   $message"
-    } else {
-        puts "FAIL $message"
-        incr ::failures
-    }
-}
 
 proc lines {path} {
     set channel [open $path]
@@ -41,7 +32,6 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
 set core [$block getCoreArea]
-set die [$block getDieArea]
 
 # Settings
 check {$top_signal_layer eq "M7" && [lindex [split $signal_layers -] end] eq "M7"} \
@@ -148,57 +138,9 @@ foreach inst [$block getInsts] {
     }
     check {$intruders == 0} "no row inside the halo of [plain [$inst getName]]"
 }
+
 # Pins
-proc bus {name width} {
-    lmap index [lsort -integer [lsearch -all [lrepeat $width x] x]] { set _ "$name\[$index\]" }
-}
-set north_order [concat [bus bs_data 128] bs_valid bs_ready [bus syn_data 64] syn_valid syn_ready \
-                        [bus coef_data 256] coef_valid coef_ready]
-set sides {}
-set north {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set pins [$bterm getBPins]
-    if {![llength $pins]} {
-        check 0 "[$bterm getName] placed"
-        continue
-    }
-    set box [lindex [[lindex $pins 0] getBoxes] 0]
-    set layer [[$box getTechLayer] getName]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[$box yMax] >= [$die yMax]} {
-        set side north
-        lappend north [list $x [$bterm getName]]
-    } elseif {[$box yMin] <= [$die yMin]} {
-        set side south
-    } else {
-        set side other
-    }
-    dict set sides [$bterm getName] [list $side $x $layer]
-}
-set north_names [lmap pin [lsort -integer -index 0 $north] { lindex $pin 1 }]
-check {$north_names eq $north_order} "north edge holds exactly the [llength $north_order] data pins in order, west to east"
-set wrong_layers [lmap {name side} $sides { expr {[lindex $side 2] in {M3 M5 M7} ? [continue] : $name} }]
-check {![llength $wrong_layers]} "pins on vertical layers up to M7 ([llength $wrong_layers] others)"
-set axi_east 0
-set middle_west 1e12
-set middle_east 0
-set scan_west 1e12
-dict for {name side} $sides {
-    lassign $side edge x
-    if {[string match s_axi_* $name]} {
-        check {$edge eq "south"} "$name on the south edge" 
-        set axi_east [expr {max($axi_east, $x)}]
-    } elseif {$name in {core_clk cfg_clk rst_n}} {
-        check {$edge eq "south"} "$name on the south edge"
-        set middle_west [expr {min($middle_west, $x)}]
-        set middle_east [expr {max($middle_east, $x)}]
-    } elseif {[string match scan_* $name]} {
-        check {$edge eq "south"} "$name on the south edge"
-        set scan_west [expr {min($scan_west, $x)}]
-    }
-}
-check {$axi_east < $middle_west && $middle_east < $scan_west} "south edge: register port west, clocks and reset in the middle, scan east"
+check_pins [block_pins $block]
 
 # Scan chains
 set chains {}
