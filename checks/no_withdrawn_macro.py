@@ -1,19 +1,20 @@
 #!/usr/bin/env python3
-"""Fails if a macro list, netlist or DEF names the withdrawn SRAM shape.
+"""Fails if a macro list, netlist, layout or hand-off view names the withdrawn SRAM shape.
 
 usage: no_withdrawn_macro.py FILE...
 
-A missing or empty file fails too. To see it fail, give it a copy of the macro list
-with fakeram_256x128 appended.
+Files are searched as bytes, so a GDS is read as well as a text view. A missing or empty
+file fails too. To see it fail, give it a copy of the macro list with fakeram_256x128
+appended (make view-faults does so with a copy of the LEF abstract).
 """
 import sys
 
-WITHDRAWN = "fakeram_256x128"
+WITHDRAWN = b"fakeram_256x128"
 
 failed = False
 for path in sys.argv[1:]:
     try:
-        with open(path, errors="replace") as handle:
+        with open(path, "rb") as handle:
             text = handle.read()
     except OSError as error:
         print(f"FAIL {path}: {error.strerror}")
@@ -23,9 +24,10 @@ for path in sys.argv[1:]:
         print(f"FAIL {path}: empty")
         failed = True
         continue
-    hits = [number for number, line in enumerate(text.splitlines(), 1) if WITHDRAWN in line]
+    hits = text.count(WITHDRAWN)
     if hits:
-        print(f"FAIL {path}: names {WITHDRAWN} on line {hits[0]} ({len(hits)} lines)")
+        line = text[:text.index(WITHDRAWN)].count(b"\n") + 1
+        print(f"FAIL {path}: names {WITHDRAWN.decode()} {hits} times, first on line {line}")
         failed = True
     else:
         print(f"ok   {path}")
