@@ -314,32 +314,34 @@ Open items of the bench stand in ``signoff/pending`` with the failing run, the e
 Mutants
 -------
 
-The mutant check of sign-off (``--only mutants`` on the RTL of b7dd0ef with the 17 runs, default draw) passed both bars with five survivors of 53 mutants: 44 caught, 3 equivalent and 1 that hung the bench.
-A sixth survivor of the same draw, ``!in_reset`` stuck at 1 in the start acceptance of ``cabac_cfg.sv``, is caught since the ``regs`` run writes ``START`` in the cycles in which ``CORE_IN_RESET`` is high.
-The top-level bench cannot see them at the ports. The unit benches now kill two, a third cannot be observed by any test, and the two in ``PH_TU`` go with the handler's removal from the RTL.
-Each kill was shown on a copy of the RTL under ``build/`` with the one mutation made by hand: the check fails on the copy and passes on the RTL of 7bc9547.
+The mutant check of sign-off's last whole run, at commit 9c1b956 with the twelve runs of the top-level bench, left three survivors: 103, 104 and 107.
+No new check kills any of them, and no sign-off mutant run has been made since.
+We made each one by hand on a copy of the RTL under ``build/`` and ran the twelve runs and the engine's unit bench on that copy.
+
+Mutant 103 inverts ``log2 == 3'd2`` in the speculation test of ``residual_enter`` in ``u_step_0``, the copy of the sequencer for a regular bin of 0.
+Because the function is inlined at every call, that line stands in ``u_step_0`` once for each path into a residual, and the table names only the line.
+Inverted on every path, it fails 10 of the 12 runs (wrong words, or ``PERF_REPLAYS`` off the model's count).
+A probe beside ``u_step_0`` showed where the mutated result differs from the real one in a step that the engine takes: a chroma residual after ``cbf_luma`` 0, a Cb residual after an all-zero DC group, and a luma residual after ``cu_qp_delta_abs`` 0.
+Inverted only after ``cbf_luma``, it again fails 10 runs.
+Inverted only on the other two paths, it passes all twelve runs, because there it only adds or drops a marker on a residual whose predicted scan is the true one.
+That changes no word and no replay count, and markers and releases are not seen at the ports or in the performance registers.
+Every other path is never taken with ``cu_intra`` set in any case, in the top-level runs or in the unit benches.
 
 .. list-table::
    :header-rows: 1
 
-   * - Place
+   * - Mutant
      - Mutation
      - Answer
-   * - ``cabac_debin_lane.sv``, lane 4
-     - ``greater2_flag`` stuck at 0 in the coefficient term
-     - Killed by the batch check of ``cabac_debin_tb`` at eight lanes. On the mutated copy ``debin_small``, ``debin_intra`` and ``debin_mispredict`` fail with 3, 48 and 8 batches of four records where the rule gives five to eight, and on the RTL they pass with none off the rule. The mutant ends a batch a cycle early and changes no word (13 cycles more on the workload). Note that lane 4 exists only from eight lanes on, so the build's four lanes cannot hold this mutant.
-   * - ``cabac_debin.sv``, SAO offsets
+   * - 103, ``cabac_engine_step.sv``, ``u_step_0``
+     - ``log2 == 3'd2`` inverted in the speculation test
+     - Stays for the top-level bench. After the all-zero DC group, the engine bench's record compare sees the extra marker and fails ``intra`` (21 mismatches) and ``ctb16_replay`` (41). After ``cu_qp_delta_abs`` 0 it fails ``features`` (58). The paths that no case takes stay unchecked: a Cr residual after an all-zero DC group, a chroma residual after ``cu_qp_delta_abs`` 0 with ``cbf_luma`` 0, and the bin-0 paths that only a ``cbf_luma`` of 1 or an inter CU can reach. The table does not say which of these paths was drawn. If it was one that no case takes, only a new case can kill it.
+   * - 104, ``cabac_debin.sv``, SAO offsets
      - ``last_bin`` stuck at 1 in the write of the offset slot
-     - Stays, because no test can observe it. The slot that the mutant writes at every bin is the offset still being decoded, its last bin writes the final count, and the SAO word that reads the slots is formed only after the component's last SAO bin, with the parser holding until it is sent. On the mutated copy all ten cases of ``cabac_debin_tb``, with 20% wrong markers and ready high 70% of the time, give the same words in the same number of cycles as the RTL.
-   * - ``cabac_engine_step.sv``, residual start
-     - the scan of partition 2 stuck at bit 0, in the residual start inlined into ``PH_TU``
-     - Left to the RTL change that removes the unreachable ``PH_TU`` handler. ``PH_TU`` is entered only from the branch for a non-intra CU, so no reachable state uses this copy.
-   * - ``cabac_engine.sv``, silent phase
-     - the CTU line-buffer phase dropped from the silent set
-     - Killed by ``cabac_engine_tb``. The mutant lets the line-buffer step wait for the record register with no record to hand, and the register-wait check fails on ``ctb16``, ``ctb16_replay``, ``ctb32_replay``, ``dependent``, ``features`` and ``workload`` (1 to 48 such waits), while it passes on every case on the RTL. The old reason, that records stay the same, was wrong. The line-buffer macro's output is valid only in the cycle after its read, so the extra wait takes the above row's split and skip flags from an invalid word, and the engine bench as it stood at 7bc9547 already fails on five of those cases through its record compare. The top-level bench does not drive ``rec_ready``, and it presumably missed the mutant because the FIFO seldom lowers it in the cycle after a CTU start.
-   * - ``cabac_engine_step.sv``, speculation test in ``PH_TU``
-     - ``log2 == 2`` inverted
-     - Left to the same RTL change, for the same reason.
+     - Stays, because no test can observe it. At every bin the mutant writes the slot of the offset still being decoded, and that offset's last bin writes the final count. The SAO word is formed only after the component's last SAO bin, and the parser holds until it is sent. On the mutated copy all ten cases of ``cabac_debin_tb``, with 20% wrong markers and ready high 70% of the time, give the same words in the same number of cycles as the RTL.
+   * - 107, ``cabac_engine.sv``, silent phase
+     - ``PH_CTU_LB`` dropped from the silent set
+     - Killed by ``cabac_engine_tb``, which sign-off's mutant check does not run. The register-wait check fails on ``ctb16``, ``ctb16_replay``, ``ctb32_replay``, ``dependent``, ``features`` and ``workload`` (1 to 48 waits) and passes on the RTL. The line-buffer output is valid only in the cycle after its read, so the extra wait takes the above row's flags from an invalid word. The top-level bench does not drive ``rec_ready``, and the FIFO seldom lowers it in the cycle after a CTU start.
 
 The first draw at RTL 191e9e8 (run ``signoff-mutants``) left nine survivors. Three of them (an initValue bit, a checkpoint payload bit and a chroma cbf select) are not in this draw, since the RTL and the bench changed.
 
