@@ -9,7 +9,7 @@ Inside are nine SRAM macros (eight for the bin FIFO and one line buffer) and the
 
 The block is not signed off, and the open items are listed at the end of this page.
 Every figure below names the run that gave it.
-Run ``freeze-1`` is the first layout of the RTL freeze at commit 48b1abc, and its figures will be replaced by those of the release run.
+Run ``freeze-1`` is the first layout of the RTL freeze at commit 48b1abc. Run ``signoff-7``, the whole sign-off from a clean clone, rebuilt the same layout (its final DEF is identical byte for byte) and gave the sign-off figures below, but its register-by-register RTL check did not finish, so it has no verdict.
 Figures of ``signoff-4`` come from the last whole sign-off that gave a verdict, on the previous freeze (RTL 191e9e8, eight coefficient lanes, a slightly larger outline), and are marked where they are the only figure we have.
 
 Outline
@@ -57,7 +57,7 @@ The block's pins lie on the kit's M5 tracks (0.012 um plus a multiple of 0.048 u
 The LEF abstract obstructs M1 to M9 over the whole die except a 1.08 um strip along the west and east edges, with openings only at the pins.
 Chip signals must therefore not cross the block on any routing layer up to M9, and the Pad layer above it is left open.
 We checked this by writing the abstract the way the views step does, from the final DEF of ``freeze-1``, outside the flow.
-The views of ``freeze-1`` themselves have not been built.
+The views themselves were built by ``make views`` in the release clone at 55b68be, on the same final DEF, and passed their checks (``runs/handoff_views.rst``).
 
 Apart from the pins, the block's cells, taps and supply shapes stay more than 1 um inside the die edge.
 No placement halo or north routing channel for the chip has been derived or checked, and the chip team sets both.
@@ -146,7 +146,7 @@ Sign-off feeds each net at all of its straps, so the chip's grid must land on ev
 The static drop of the block and that of the chip's grid above the straps add, and the requirement holds their sum to 3% of the supply on each rail.
 The chip may therefore use 3% less the block's own drop.
 The block's figure at sign-off is taken at the workload's power at the typical corner, with 1.5 mW added for each FIFO macro and 0.8 mW for the line buffer.
-For ``freeze-1`` only the placement estimate exists, which is made at SS (0.63 V) with every input toggling 0.2 times a cycle rather than at the workload's activity.
+The placement estimate below is made at SS (0.63 V) with every input toggling 0.2 times a cycle rather than at the workload's activity.
 
 .. list-table::
    :header-rows: 1
@@ -155,16 +155,16 @@ For ``freeze-1`` only the placement estimate exists, which is made at SS (0.63 V
      - Block's drop
      - Left for the chip
      - Run
-   * - Static drop at sign-off
-     - 0.40%
-     - 2.60%
-     - ``signoff-4`` (previous freeze)
+   * - Static drop at sign-off, VDD and VSS
+     - 0.40%, 0.39%
+     - 2.60%, 2.61%
+     - ``signoff-7``
    * - Static drop estimate after placement, VDD and VSS
      - 1.77%, 1.84%
      - 1.23%, 1.16%
      - ``freeze-1``
 
-Until the release run gives a sign-off figure for this layout, the chip should plan with the ``freeze-1`` row.
+The chip should plan with the sign-off row.
 
 Clocks
 ------
@@ -320,7 +320,7 @@ The lengths were counted on the final DEF of ``freeze-1`` with a short OpenROAD 
 All 9,715 scan flops of the layout lie on the four chains, and the counts agree with the stitching list of global placement.
 Left off the chains are the two synchronizer first stages (``u_sync_core.stage1`` and ``u_sync_cfg.stage1``), which sample ``rst_n`` unclocked, the 14 clock gates and the nine SRAM macros, which have neither scan nor a built-in self-test.
 Only shift is constrained. No capture or at-speed mode is timed, and the project writes no test patterns.
-The project's scan flush simulation through every chain was last run in ``signoff-4`` and has not been run on ``freeze-1``.
+The project's scan flush simulation shifted a pattern through all four chains of the final netlist in the release clone (``make own-checks``, same final DEF) and passed.
 
 Power
 -----
@@ -332,11 +332,11 @@ Power
      - Value
      - Run
    * - Power of one instance on the testbench workload, typical corner
-     - 45.6 mW, of which 33.4 mW is in the SRAM macros (their Liberty power with the stated macro power added)
-     - ``signoff-4`` (previous freeze, eight lanes)
-   * - Same, on the ``freeze-1`` layout
-     - not measured
-     - ``freeze-1``
+     - 45.4 mW, of which 33.4 mW is in the SRAM macros (their Liberty power with the stated macro power added)
+     - ``signoff-7`` (summed from its power check's table of instances; the run wrote no report)
+   * - Same, previous freeze with eight lanes
+     - 45.6 mW
+     - ``signoff-4``
 
 The workload is the testbench's sustained run on a high-rate 8K slice.
 The figure rests on the typical-only SRAM models and on the Liberty power of the cells, so it is an estimate.
@@ -380,10 +380,10 @@ The following figures and views are estimates:
 Open items
 ----------
 
-* The block is not signed off. The last verdict (``signoff-4``) was a fail, and no whole sign-off has been run on ``freeze-1``.
-* ``signoff/pending`` holds one row. Sign-off's RTL check found 2 of 9,719 registers (``u_debin.syn_word[42]`` and ``[43]``) with next states different from the RTL as its reader takes it, in ``signoff-4``. The equivalence proof of the final netlist finds no difference. The change at 48b1abc (the two ``mvp_l`` flags packed into one register) addresses the reader's bit order, and no sign-off has run on it yet.
+* The block is not signed off. In ``signoff-7`` every check that finished passed, but the RTL check ran for more than three hours without a verdict (``runs/signoff_freeze_clean.rst``).
+* ``signoff/pending`` holds the RTL check, whose reason starts with ``tool:`` because the check cannot finish on this machine. Before the freeze it found 2 of 9,719 registers different, which came from its reader's numbering of a one-bit unpacked array and were mended at 48b1abc (``runs/rtl_check_names.rst``). The equivalence proof of the final netlist, with the registers free, stands in for it.
 * The context table holds 186 entries, of which the parsed syntax uses 154. The other 32 are loaded at initialization and never read, and whether to parse their elements or shrink the table is still open (specification, Open questions).
 * Tiles, wavefronts and PCM are not parsed, so the host must not start such a substream.
 * The plan's path from the FIFO packer around the banks to the debinarizer is not built. The rate budget puts its gain at about 0.01 bins a cycle.
-* For ``freeze-1`` there is no sign-off IR drop, power, scan flush or set of views yet.
+* No release run has been made, because the release bars need the record of a whole run that finished.
 * The chip's halo and north routing channel have not been derived, and the 50 ps between the clock ports is for the chip to meet and check.
