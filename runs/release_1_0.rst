@@ -75,3 +75,18 @@ The release bars compare a run's figures with the record that a finished whole r
 The record still holds the figures of ``signoff-4`` on the old freeze, and the run that was to replace them, ``signoff-7``, gave no verdict because its RTL check did not finish.
 The release run was therefore not made, the release bars were not judged, and no release tag was set.
 A release needs a whole sign-off with ``--record`` that finishes, followed by ``signoff run --release`` in the same clone.
+
+CI rehearsal
+------------
+
+Run ``ci-rehearsal`` is ``.ci/run`` in a fresh clone at 55b68be, with an empty ``HOME`` and ``CI_THREADS=6``, while the RTL check of ``signoff-7`` was still running on one core.
+It passed in 16 minutes 51 seconds:
+
+.. code-block:: text
+
+   === flow passed in 56 s
+   === flow-check passed in 8 s
+   === equivalence passed in 473 s
+   === early passed in 398 s
+   === function passed in 1003 s      (lock, design, bench, coverage, mutants, beside the flow)
+   ci: 7 passed, 0 failed

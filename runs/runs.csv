@@ -24,3 +24,4 @@ freeze-1,new_freeze.rst,48b1abc,final,0.035,0.000,0.002,0,,,,
 rtl-probe-2,rtl_check_names.rst,48b1abc,global_place,,,,,,,,
 signoff-7,signoff_freeze_clean.rst,48b1abc,final,0.035,0.000,0.002,0,0,,65845,17.6
 release-flow,release_1_0.rst,48b1abc,final,0.035,0.000,0.002,0,,,65845,17.6
+ci-rehearsal,release_1_0.rst,48b1abc,global_place,,,,,,,,
