@@ -36,6 +36,10 @@ File (``build/flow/views``)        Size
 ``cabac_dec_ff.lib``               1.53 MB
 =================================  ==========
 
+The view SDCs were compared with the source SDCs in the same session, not with the sign-off run's own timing.
+The sign-off run resolves the reference arrival per corner: its effective constraints in ``signoff-7`` name ``u_aligner.pin_word[0]`` at SS and ``u_fifo.buffer_data[131]`` at FF, where the view names ``u_fifo.u_packer.partial[4][0]`` at both, each the register nearest that corner's mean arrival.
+The comparison's 3 ps tolerance covers that choice, and the worst difference was 2.12 ps.
+
 Own checks
 ----------
 
