@@ -1,6 +1,9 @@
 # Tiangong-CABAC sign-off of the flat block
 include = "signoff/cabac_dec.limits.toml"
 design = "design.json"
+# The rtl check compares the flat block register by register and has run for hours without
+# a verdict; every time-out is four times the default so that no time-out ends it early.
+patience = 4
 
 # Both clocks come from one source and cfg_clk rises on every other core_clk edge,
 # so paths between them are timed as single-cycle paths, not crossings.
