@@ -24,7 +24,7 @@ How it is built
    * - ``model/cabac_encoder.py``
      - the arithmetic encoder and the round trip of a generated case through the decoder
    * - ``model/gen_cases.py``
-     - the syntax generator, the eleven cases and the check that each case still covers what it is for
+     - the syntax generator, the twelve cases and the check that each case still covers what it is for
    * - ``model/rate_budget.py``
      - the cycle estimate behind the rate budget
    * - ``model/test_model.py``
@@ -116,6 +116,14 @@ Cycles are the estimate of ``model/rate_budget.py`` with an 8-cycle release roun
      - 524
      - 81
      - 14,372
+   * - ``intra_chroma``
+     - I slice, 128x128, 16x16 CTBs, a ``cu_qp_delta`` of 0 in each 8x8 group. Each intra TU of 8x8 or 16x16 enters a chroma residual right after a regular bin of 0: ``cu_qp_delta_abs`` before the Cb or the Cr residual of a TU without luma, or an empty DC sub-block at the end of the luma or the Cb residual before the Cr residual
+     - 8,304
+     - 130
+     - 82.6 / 16.7 / 0.77
+     - 200
+     - 36
+     - 8,493
    * - ``workload``
      - P slice of 7680x4320, 12 CTUs of 64x64 from CTU 2400 (row 20), QP 24 with deltas of -2 to +3
      - 48,674
@@ -208,17 +216,17 @@ Over all cases:
      - Union of all contexts
      - Union before the DC sub-block
    * - 0 (luma 4x4)
-     - 906
+     - 959
      - 20
      - 21
      - 7
    * - 1 (luma 8x8)
-     - 258
+     - 289
      - 26
      - 41
      - 24
    * - 2 (chroma 4x4)
-     - 631
+     - 747
      - 19
      - 21
      - 7

@@ -11,8 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cabac_encoder import encode_case  # noqa: E402
 from cabac_model import context_use, statistics, write_case  # noqa: E402
 from tables import CTX  # noqa: E402
-from syntax import (CODE_CU, CODE_RESIDUAL, CODE_TU, KIND_LUMA_8X8, PART_2Nx2N, PART_NxN, PRED_BI,  # noqa: E402
-                    PRED_L0, PRED_L1, SCAN, SLICE_B, SLICE_I, SLICE_P, Params, scan_of_mode)
+from syntax import (B_CHROMA_MODE, CODE_BYPASS, CODE_CU, CODE_END_OF_SLICE, CODE_GROUP, CODE_MARKER,  # noqa: E402
+                    CODE_RESIDUAL, CODE_SIG_INFERRED, CODE_TU, KIND_LUMA_8X8, PART_2Nx2N, PART_NxN, PRED_BI, PRED_L0,
+                    PRED_L1, SCAN, SLICE_B, SLICE_I, SLICE_P, Params, scan_of_mode)
 
 # profiles: probabilities of the generated syntax
 BASE = {
@@ -376,6 +377,45 @@ class ChromaMissGenerator(Generator):
         return super().c_intra_chroma_pred_mode(luma)
 
 
+class ChromaPathGenerator(Generator):
+    """Gives each intra TU of 8x8 and larger a chroma residual that the engine enters right after a regular
+    bin of 0: a cu_qp_delta_abs of 0 before the Cb or the Cr residual of a TU without luma, or an empty DC
+    sub-block at the end of the luma or the Cb residual before the Cr residual."""
+
+    FLAGS = {"qp_cb": (1, None, 0), "qp_cr": (0, 1, 0), "luma_dc": (0, 1, 1), "cb_dc": (1, 1, None)}
+    plan = None
+
+    def c_cbf_chroma(self, c_idx, x0, y0, log2, depth, intra):
+        if c_idx == 1:
+            plans = ["qp_cb", "qp_cr", "luma_dc"] + (["cb_dc"] if log2 >= 4 else [])
+            self.plan = self.rng.choice(plans)
+        flag = self.FLAGS[self.plan][c_idx - 1]
+        return self.flip(0.5) if flag is None else flag
+
+    def c_cbf_luma(self, x0, y0, log2, depth, intra):
+        flag = self.FLAGS[self.plan][2] if log2 >= 3 else None
+        return super().c_cbf_luma(x0, y0, log2, depth, intra) if flag is None else flag
+
+    def c_residual(self, x0, y0, log2, c_idx, scan, intra, bypass, kind):
+        levels = super().c_residual(x0, y0, log2, c_idx, scan, intra, bypass, kind)
+        if log2 >= 3 and (self.plan, c_idx) in (("luma_dc", 0), ("cb_dc", 1)):
+            empty_dc_group(self.rng, levels, log2)
+        return levels
+
+
+def empty_dc_group(rng, levels, log2):
+    """Clear the DC sub-block, keeping one level in the sub-blocks next to it if none is left."""
+    size = 1 << log2
+    for y in range(4):
+        for x in range(4):
+            levels[y * size + x] = 0
+    if not any(levels):
+        x, y = rng.randrange(8), rng.randrange(4, 8)
+        if rng.random() < 0.5:
+            x, y = y, x
+        levels[y * size + x] = rng.choice((1, -1, 2))
+
+
 def force_last_cu_chroma_miss():
     """Every CTU ends on an intra 8x8 CU whose chroma residuals are replayed."""
     corner_cu = force_last_cu_intra(False, 0.0)
@@ -440,6 +480,16 @@ def case_intra():
     gen = Generator(21, p, 4, {"split": [0.85, 0.7, 0.6], "nxn": 0.4, "prev_flag": 0.4, "split_tu": 0.5,
                                "density": {True: 0.55, False: 0.5}, "magnitude": {True: 2.0, False: 1.5}},
                     large_intra_blocks)
+    return [(p, gen, False)]
+
+
+def case_intra_chroma():
+    p = base_params(slice_type=SLICE_I, slice_qp=30, log2_ctb=4, log2_min_cb=3, log2_min_tb=2, log2_max_tb=4,
+                    max_th_depth_intra=1, cu_qp_delta_enabled=1, diff_cu_qp_delta_depth=1, sign_data_hiding=1,
+                    width=128, height=128)
+    gen = ChromaPathGenerator(101, p, 64, {"split": [0.4], "nxn": 0.1, "split_tu": 0.1, "qp_delta": (0, 0),
+                                           "chroma_mode": [0.05, 0.4, 0.4, 0.05, 0.1],
+                                           "density": {True: 0.45, False: 0.4}, "magnitude": {True: 1.5, False: 1.5}})
     return [(p, gen, False)]
 
 
@@ -525,6 +575,7 @@ def case_inferred_cbf():
 CASES = {
     "small": case_small,
     "intra": case_intra,
+    "intra_chroma": case_intra_chroma,
     "workload": case_workload,
     "mispredict": case_mispredict,
     "ctb32": lambda: case_ctb(5, 71),
@@ -580,6 +631,60 @@ def inferred_tus(substreams):
     return found
 
 
+def bin0_chroma(substreams):
+    """Chroma residuals of intra CUs whose first step follows a regular bin of 0: cbf_luma, cu_qp_delta_abs or
+    the last sig_coeff_flag of an empty DC sub-block. Each entry gives that bin, cIdx, log2 size, the cIdx of
+    the residual before it in the TU, and whether the opposite speculation rule would change the scan or the
+    replay count: a 4x4 residual that is replayed or not diagonal, or a larger one with intra_chroma_pred_mode
+    1 or 2, whose predicted scan is not diagonal."""
+    sig = range(CTX["sig_coeff_flag"], CTX["sig_coeff_flag"] + 44)
+    names = {CTX["cbf_luma"]: "cbf_luma", CTX["cbf_luma"] + 1: "cbf_luma", CTX["cu_qp_delta_abs"]: "cu_qp_delta_abs"}
+    found = []
+    for sub in substreams:
+        intra = False
+        zero_context = None
+        dc_empty = False
+        chroma_mode = None
+        before = None
+        marker = False
+        for record in sub.records:
+            value, code = record >> 15, (record >> 7) & 0xFF
+            byte = (value << 7) | (record & 0x7F)
+            if code == CODE_CU:
+                intra = sub.params.slice_type == SLICE_I
+            elif code == CODE_TU:
+                before = None
+            elif code == CODE_MARKER:
+                marker = True
+            elif code == CODE_GROUP:
+                dc_empty = byte == 0
+            elif code == CODE_SIG_INFERRED:
+                dc_empty = False
+            elif code == CODE_RESIDUAL:
+                c_idx, log2, scan = byte >> 6, ((byte >> 4) & 3) + 2, (byte >> 2) & 3
+                after = names.get(zero_context)
+                if zero_context in sig and dc_empty:
+                    after = "dc_group"
+                if intra and c_idx and after:
+                    changed = (scan != 0 or not marker) if log2 == 2 else chroma_mode in (1, 2)
+                    found.append((after, c_idx, log2, before, changed))
+                before = c_idx
+                marker = False
+            elif code < CODE_BYPASS:
+                zero_context = None if value else code
+                if code == CTX["pred_mode_flag"]:
+                    intra = bool(value)
+                elif code == CTX["intra_chroma_pred_mode"]:
+                    chroma_mode = 0 if value else 4
+                elif code in sig and value:
+                    dc_empty = False
+            elif code <= CODE_END_OF_SLICE:
+                zero_context = None
+                if code == CODE_BYPASS + B_CHROMA_MODE:
+                    chroma_mode = 2 * chroma_mode + value
+    return found
+
+
 def requirements(name, substreams):
     """What each case is for; the generator stops when a case no longer covers it."""
     missing = []
@@ -620,6 +725,14 @@ def requirements(name, substreams):
             missing.append("an inferred cbf_luma before a luma residual of 8, 16 and 32")
         if not any(after for code, size, after in tus):
             missing.append("an inferred cbf_luma in the CU after a speculated residual")
+    if name == "intra_chroma":
+        entries = [e for e in bin0_chroma(substreams) if e[4]]
+        for after, c_idx in (("cu_qp_delta_abs", 1), ("cu_qp_delta_abs", 2), ("dc_group", 2)):
+            ways = [e for e in entries if e[:2] == (after, c_idx)]
+            if len(ways) < 20 or {e[2] for e in ways} != {2, 3}:
+                missing.append(f"20 chroma residuals of cIdx {c_idx} after {after} in 4x4 and 8x8")
+        if not any(e[0] == "dc_group" and e[3] == 1 for e in entries):
+            missing.append("a Cr residual after an empty DC sub-block of Cb")
     if name == "features":
         sao = syntax_words(substreams, 0xA)
         types = {((w >> 58) & 3, (w >> 56) & 3) for w in sao}
