@@ -79,9 +79,9 @@ The twelve runs take about 12 s together in Verilator.
      - DR8
      - Ready held high on both outputs, stream words without gaps, the substream started as soon as it is programmed. Measures the bin rate from the first stream word to the last output word of each substream and prints it with the stall and replay counts.
    * - ``+test=intra +seed=1``
-     - ``intra``
+     - ``intra``, ``intra_chroma``
      - DR1
-     - Mixed random, single-drop and bursty ready on both outputs and on both AXI response channels, gaps on the stream, random AW and W order and ``WSTRB``.
+     - The two cases in turn with mixed random, single-drop and bursty ready on both outputs and on both AXI response channels, gaps on the stream, random AW and W order and ``WSTRB``.
    * - ``+test=mispredict +seed=2``
      - ``mispredict``
      - DR2, DR4, DR7
@@ -262,7 +262,7 @@ A few plusargs help when a run fails: ``+case=NAME`` decodes another case in the
 Unit benches
 ------------
 
-``make unit`` builds each unit bench in Verilator and runs it (``tb/unit/run_units.sh``), 27 runs in about two and a half minutes on four threads.
+``make unit`` builds each unit bench in Verilator and runs it (``tb/unit/run_units.sh``), 28 runs in about three minutes on four threads.
 
 .. list-table::
    :header-rows: 1
