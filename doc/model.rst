@@ -117,13 +117,13 @@ Cycles are the estimate of ``model/rate_budget.py`` with an 8-cycle release roun
      - 81
      - 14,372
    * - ``intra_chroma``
-     - I slice, 128x128, 16x16 CTBs, a ``cu_qp_delta`` of 0 in each 8x8 group. Each intra TU of 8x8 or 16x16 enters a chroma residual right after a regular bin of 0: ``cu_qp_delta_abs`` before the Cb or the Cr residual of a TU without luma, or an empty DC sub-block at the end of the luma or the Cb residual before the Cr residual
-     - 8,304
-     - 130
-     - 82.6 / 16.7 / 0.77
-     - 200
-     - 36
-     - 8,493
+     - I slice, 128x192, 16x16 CTBs, a ``cu_qp_delta`` of 0 in each 8x8 group. Each intra TU of 8x8 or 16x16 enters a residual right after a regular bin of 0: ``cu_qp_delta_abs`` before the Cb or the Cr residual of a TU without luma, or an empty DC sub-block at the end of the luma residual before the Cb or the Cr residual, or at the end of the Cb residual before the Cr residual
+     - 15,651
+     - 163
+     - 82.9 / 16.5 / 0.61
+     - 487
+     - 69
+     - 16,134
    * - ``workload``
      - P slice of 7680x4320, 12 CTUs of 64x64 from CTU 2400 (row 20), QP 24 with deltas of -2 to +3
      - 48,674
@@ -216,17 +216,17 @@ Over all cases:
      - Union of all contexts
      - Union before the DC sub-block
    * - 0 (luma 4x4)
-     - 959
+     - 1,084
      - 20
      - 21
      - 7
    * - 1 (luma 8x8)
-     - 289
+     - 336
      - 26
      - 41
      - 24
    * - 2 (chroma 4x4)
-     - 747
+     - 862
      - 19
      - 21
      - 7

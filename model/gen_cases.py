@@ -380,14 +380,16 @@ class ChromaMissGenerator(Generator):
 class ChromaPathGenerator(Generator):
     """Gives each intra TU of 8x8 and larger a chroma residual that the engine enters right after a regular
     bin of 0: a cu_qp_delta_abs of 0 before the Cb or the Cr residual of a TU without luma, or an empty DC
-    sub-block at the end of the luma or the Cb residual before the Cr residual."""
+    sub-block at the end of the luma residual before the Cb or the Cr residual, or at the end of the Cb
+    residual before the Cr residual."""
 
-    FLAGS = {"qp_cb": (1, None, 0), "qp_cr": (0, 1, 0), "luma_dc": (0, 1, 1), "cb_dc": (1, 1, None)}
+    FLAGS = {"qp_cb": (1, None, 0), "qp_cr": (0, 1, 0), "luma_dc_cb": (1, None, 1), "luma_dc_cr": (0, 1, 1),
+             "cb_dc": (1, 1, None)}
     plan = None
 
     def c_cbf_chroma(self, c_idx, x0, y0, log2, depth, intra):
         if c_idx == 1:
-            plans = ["qp_cb", "qp_cr", "luma_dc"] + (["cb_dc"] if log2 >= 4 else [])
+            plans = ["qp_cb", "qp_cr", "luma_dc_cb", "luma_dc_cr"] + (["cb_dc"] if log2 >= 4 else [])
             self.plan = self.rng.choice(plans)
         flag = self.FLAGS[self.plan][c_idx - 1]
         return self.flip(0.5) if flag is None else flag
@@ -398,7 +400,7 @@ class ChromaPathGenerator(Generator):
 
     def c_residual(self, x0, y0, log2, c_idx, scan, intra, bypass, kind):
         levels = super().c_residual(x0, y0, log2, c_idx, scan, intra, bypass, kind)
-        if log2 >= 3 and (self.plan, c_idx) in (("luma_dc", 0), ("cb_dc", 1)):
+        if log2 >= 3 and (self.plan, c_idx) in (("luma_dc_cb", 0), ("luma_dc_cr", 0), ("cb_dc", 1)):
             empty_dc_group(self.rng, levels, log2)
         return levels
 
@@ -486,8 +488,8 @@ def case_intra():
 def case_intra_chroma():
     p = base_params(slice_type=SLICE_I, slice_qp=30, log2_ctb=4, log2_min_cb=3, log2_min_tb=2, log2_max_tb=4,
                     max_th_depth_intra=1, cu_qp_delta_enabled=1, diff_cu_qp_delta_depth=1, sign_data_hiding=1,
-                    width=128, height=128)
-    gen = ChromaPathGenerator(101, p, 64, {"split": [0.4], "nxn": 0.1, "split_tu": 0.1, "qp_delta": (0, 0),
+                    width=128, height=192)
+    gen = ChromaPathGenerator(101, p, 96, {"split": [0.4], "nxn": 0.2, "split_tu": 0.1, "qp_delta": (0, 0),
                                            "chroma_mode": [0.05, 0.4, 0.4, 0.05, 0.1],
                                            "density": {True: 0.45, False: 0.4}, "magnitude": {True: 1.5, False: 1.5}})
     return [(p, gen, False)]
@@ -631,12 +633,13 @@ def inferred_tus(substreams):
     return found
 
 
-def bin0_chroma(substreams):
-    """Chroma residuals of intra CUs whose first step follows a regular bin of 0: cbf_luma, cu_qp_delta_abs or
-    the last sig_coeff_flag of an empty DC sub-block. Each entry gives that bin, cIdx, log2 size, the cIdx of
-    the residual before it in the TU, and whether the opposite speculation rule would change the scan or the
-    replay count: a 4x4 residual that is replayed or not diagonal, or a larger one with intra_chroma_pred_mode
-    1 or 2, whose predicted scan is not diagonal."""
+def bin0_residuals(substreams):
+    """Residuals of intra CUs whose first step follows a regular bin of 0: cbf_luma, cu_qp_delta_abs or the
+    last sig_coeff_flag of an empty DC sub-block. Each entry gives that bin, cIdx, log2 size, the cIdx of the
+    residual before it in the TU, and whether the opposite speculation rule would change the scan or the replay
+    count: a 4x4 residual that is replayed or not diagonal, or a chroma one of 8x8 and larger with
+    intra_chroma_pred_mode 1 or 2, whose predicted scan is not diagonal. Larger luma residuals count as
+    unchanged, since their prediction is not worked out here."""
     sig = range(CTX["sig_coeff_flag"], CTX["sig_coeff_flag"] + 44)
     names = {CTX["cbf_luma"]: "cbf_luma", CTX["cbf_luma"] + 1: "cbf_luma", CTX["cu_qp_delta_abs"]: "cu_qp_delta_abs"}
     found = []
@@ -665,8 +668,8 @@ def bin0_chroma(substreams):
                 after = names.get(zero_context)
                 if zero_context in sig and dc_empty:
                     after = "dc_group"
-                if intra and c_idx and after:
-                    changed = (scan != 0 or not marker) if log2 == 2 else chroma_mode in (1, 2)
+                if intra and after:
+                    changed = (scan != 0 or not marker) if log2 == 2 else c_idx > 0 and chroma_mode in (1, 2)
                     found.append((after, c_idx, log2, before, changed))
                 before = c_idx
                 marker = False
@@ -726,11 +729,13 @@ def requirements(name, substreams):
         if not any(after for code, size, after in tus):
             missing.append("an inferred cbf_luma in the CU after a speculated residual")
     if name == "intra_chroma":
-        entries = [e for e in bin0_chroma(substreams) if e[4]]
-        for after, c_idx in (("cu_qp_delta_abs", 1), ("cu_qp_delta_abs", 2), ("dc_group", 2)):
+        entries = [e for e in bin0_residuals(substreams) if e[4]]
+        for after, c_idx in (("cu_qp_delta_abs", 1), ("cu_qp_delta_abs", 2), ("dc_group", 1), ("dc_group", 2)):
             ways = [e for e in entries if e[:2] == (after, c_idx)]
             if len(ways) < 20 or {e[2] for e in ways} != {2, 3}:
-                missing.append(f"20 chroma residuals of cIdx {c_idx} after {after} in 4x4 and 8x8")
+                missing.append(f"20 residuals of cIdx {c_idx} after {after} in 4x4 and 8x8")
+        if len([e for e in entries if e[:2] == ("cu_qp_delta_abs", 0)]) < 10:
+            missing.append("10 luma 4x4 residuals after cu_qp_delta_abs")
         if not any(e[0] == "dc_group" and e[3] == 1 for e in entries):
             missing.append("a Cr residual after an empty DC sub-block of Cb")
     if name == "features":
