@@ -262,7 +262,7 @@ A few plusargs help when a run fails: ``+case=NAME`` decodes another case in the
 Unit benches
 ------------
 
-``make unit`` builds each unit bench in Verilator and runs it (``tb/unit/run_units.sh``), 28 runs in about three minutes on four threads.
+``make unit`` builds each unit bench in Verilator and runs it (``tb/unit/run_units.sh``), 28 runs in about two and a half minutes on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -315,17 +315,100 @@ Mutants
 -------
 
 The mutant check of sign-off's last whole run, at commit 9c1b956 with the twelve runs of the top-level bench, left three survivors: 103, 104 and 107.
-No new check kills any of them, and no sign-off mutant run has been made since.
+No sign-off mutant run has been made since.
 We made each one by hand on a copy of the RTL under ``build/`` and ran the twelve runs and the engine's unit bench on that copy.
+The case ``intra_chroma``, added to the ``intra`` run afterwards, kills 103 in the top-level bench.
 
 Mutant 103 inverts ``log2 == 3'd2`` in the speculation test of ``residual_enter`` in ``u_step_0``, the copy of the sequencer for a regular bin of 0.
-Because the function is inlined at every call, that line stands in ``u_step_0`` once for each path into a residual, and the table names only the line.
-Inverted on every path, it fails 10 of the 12 runs (wrong words, or ``PERF_REPLAYS`` off the model's count).
-A probe beside ``u_step_0`` showed where the mutated result differs from the real one in a step that the engine takes: a chroma residual after ``cbf_luma`` 0, a Cb residual after an all-zero DC group, and a luma residual after ``cu_qp_delta_abs`` 0.
-Inverted only after ``cbf_luma``, it again fails 10 runs.
-Inverted only on the other two paths, it passes all twelve runs, because there it only adds or drops a marker on a residual whose predicted scan is the true one.
-That changes no word and no replay count, and markers and releases are not seen at the ports or in the performance registers.
-Every other path is never taken with ``cu_intra`` set in any case, in the top-level runs or in the unit benches.
+The engine also takes that copy's result in the steps without a bin, such as ``PH_RES_DONE``.
+With ``cu_intra`` set, the inverted test gives the opposite answer for every residual but luma 8x8.
+A 4x4 residual then loses its marker and is decoded in diagonal scan, and a chroma residual of 8x8 and larger or a luma residual of 16x16 and larger gets a marker and is decoded in the predicted scan.
+Because the function is inlined at every call, the line stands in ``u_step_0`` once for each way into a residual, and the survivor table does not say which copy was drawn.
+A stream can take five of these ways with ``cu_intra`` set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin of 0 before the residual
+     - Residual
+     - Syntax that takes the way
+     - Cases
+   * - ``cbf_luma``
+     - Cb, or Cr when ``cbf_cb`` is 0
+     - an intra TU with chroma and no luma, where ``cu_qp_delta_abs`` is off or already coded in its group
+     - every case with intra CUs
+   * - ``cu_qp_delta_abs`` of 0, followed by the step without a bin
+     - luma
+     - the first TU with a coded flag in its quantization group, ``cbf_luma`` 1
+     - ``features``, ``inferred_cbf``, ``workload``, ``intra_chroma``
+   * - ``cu_qp_delta_abs`` of 0, followed by the step without a bin
+     - Cb, or Cr when ``cbf_cb`` is 0
+     - the same TU with ``cbf_luma`` 0 and a chroma flag set
+     - ``intra_chroma``
+   * - last ``sig_coeff_flag`` of an empty DC sub-block
+     - Cb
+     - a luma residual of 8x8 or larger with no coefficient in its DC sub-block, ``cbf_cb`` 1
+     - ``intra``, ``ctb16_replay``, ``dependent``, ``intra_chroma``
+   * - last ``sig_coeff_flag`` of an empty DC sub-block
+     - Cr
+     - the same luma residual with ``cbf_cb`` 0 and ``cbf_cr`` 1, or a Cb residual of 8x8 (in a TU of 16x16 or more) with an empty DC sub-block and ``cbf_cr`` 1
+     - ``intra_chroma``
+
+No stream can kill the mutant in the other calls, because with ``cu_intra`` set they cannot change what the engine does:
+
+* The luma call after ``cbf_luma`` needs ``cbf_luma`` 1, but ``u_step_0`` writes its own bin, 0, into ``cbf_luma`` in that step.
+* The calls after an inferred ``cbf_luma`` (``tt_after_cbf``, reached from the split and chroma flag steps and from ``PH_TT``) are taken only in CUs that are not intra, and there the test fails on ``cu_intra`` with or without the mutation.
+* ``sb_advance`` ends a residual only after the DC sub-block. It never does after a ``coded_sub_block_flag`` of 0, since that flag is not coded for the DC sub-block, and after the last-position bins the first sub-block always holds the last coefficient.
+* The copies behind ``exit_ctx``, ``last_exit_ctx`` and ``exit_cu_ctx`` give only a context, and the first context of a residual depends on neither the flag nor the scan.
+
+In the earlier cases the ways after an empty DC sub-block and after ``cu_qp_delta_abs`` only add or drop a marker on a residual whose predicted scan is the true one, which changes no word and no replay count.
+``intra_chroma`` was generated to change them (see the model page).
+It holds 36 Cb and 34 Cr residuals after ``cu_qp_delta_abs`` 0, 35 Cb and 74 Cr residuals after an empty DC sub-block (16 of the Cr ones after Cb), all in 4x4 and 8x8, and 44 luma 4x4 residuals after ``cu_qp_delta_abs`` 0.
+In 27, 27, 27, 62 and 19 of them the inverted test changes the scan or the replay count, and the generator stops if one of these falls below 20 (10 for luma).
+The ``intra`` run decodes it after ``intra``, and the engine bench runs it with every other case.
+
+For the table below we inverted the test only in ``u_step_0`` of a copy of the RTL, on the ways named, chosen by the step's phase and the residual's component.
+Each copy ran the engine bench on all twelve cases and the twelve top-level runs, and the RTL passes all of them.
+Once a residual is decoded in the wrong scan the rest of the decode goes astray, so the error counts of the ``intra`` run with ``+max_errors=1000000`` say little beyond the first error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inverted on
+     - ``cabac_engine_tb``
+     - Top-level bench
+   * - every way
+     - 11 of 12 cases fail, ``mispredict`` passes
+     - 10 of 12 runs fail, ``mispredict`` and ``dependent`` pass
+   * - every call but the three ways that earlier cases take
+     - ``intra_chroma`` fails (120 mismatches)
+     - ``intra`` fails at coefficient word 9 of ``intra_chroma`` (2,226 errors)
+   * - Cb or Cr after ``cbf_luma``
+     - 11 of 12 cases fail
+     - 10 of 12 runs fail
+   * - luma after ``cu_qp_delta_abs`` 0
+     - ``features`` (58 mismatches) and ``intra_chroma`` (63) fail
+     - ``intra`` fails at coefficient word 0 of ``intra_chroma`` (5,142 errors)
+   * - Cb after ``cu_qp_delta_abs`` 0
+     - ``intra_chroma`` fails (60 mismatches)
+     - ``intra`` fails at coefficient word 22 (3,749 errors)
+   * - Cr after ``cu_qp_delta_abs`` 0
+     - ``intra_chroma`` fails (87 mismatches)
+     - ``intra`` fails at syntax word 159 (29 errors, the substream ends early)
+   * - Cb after an empty DC sub-block
+     - ``intra`` (21 mismatches), ``ctb16_replay`` (41) and ``intra_chroma`` (28) fail
+     - ``intra`` fails at syntax word 139 (2,470 errors)
+   * - Cr after an empty DC sub-block
+     - ``intra_chroma`` fails (45 mismatches)
+     - ``intra`` fails at coefficient word 9 (1,134 errors)
+   * - Cr after an empty DC sub-block of Cb
+     - passes
+     - ``intra`` fails at coefficient word 9 (1,134 errors)
+
+Every engine case and top-level run that the table does not name passes.
+Word numbers count within ``intra_chroma``, and the part of the ``intra`` run that decodes ``intra`` passes on every copy but the first and the third.
+The engine bench misses the marker added in front of an 8x8 Cr residual after Cb, because it takes a marker that the case's records do not have as a misprediction and replays with the recorded scan.
+The top-level bench sees the residual decoded in the predicted scan.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +418,7 @@ Every other path is never taken with ``cu_intra`` set in any case, in the top-le
      - Answer
    * - 103, ``cabac_engine_step.sv``, ``u_step_0``
      - ``log2 == 3'd2`` inverted in the speculation test
-     - Stays for the top-level bench. After the all-zero DC group, the engine bench's record compare sees the extra marker and fails ``intra`` (21 mismatches) and ``ctb16_replay`` (41). After ``cu_qp_delta_abs`` 0 it fails ``features`` (58). The paths that no case takes stay unchecked: a Cr residual after an all-zero DC group, a chroma residual after ``cu_qp_delta_abs`` 0 with ``cbf_luma`` 0, and the bin-0 paths that only a ``cbf_luma`` of 1 or an inter CU can reach. The table does not say which of these paths was drawn. If it was one that no case takes, only a new case can kill it.
+     - Killed by the top-level bench on every way that a stream can take with ``cu_intra`` set: after ``cbf_luma`` by 10 runs, on the four other ways by the ``intra`` run through ``intra_chroma`` (see above). The remaining calls cannot change the engine's behaviour. Not yet confirmed by a sign-off mutant run.
    * - 104, ``cabac_debin.sv``, SAO offsets
      - ``last_bin`` stuck at 1 in the write of the offset slot
      - Stays, because no test can observe it. At every bin the mutant writes the slot of the offset still being decoded, and that offset's last bin writes the final count. The SAO word is formed only after the component's last SAO bin, and the parser holds until it is sent. On the mutated copy all ten cases of ``cabac_debin_tb``, with 20% wrong markers and ready high 70% of the time, give the same words in the same number of cycles as the RTL.
