@@ -314,10 +314,10 @@ Open items of the bench stand in ``signoff/pending`` with the failing run, the e
 Mutants
 -------
 
-The mutant check of sign-off's last whole run, at commit 9c1b956 with the twelve runs of the top-level bench, left three survivors: 103, 104 and 107.
-No sign-off mutant run has been made since.
+The mutant check of sign-off's whole runs at the freeze (``signoff-7`` at 9c1b956 and ``signoff-8`` at c28c7b3, both with the twelve runs of the top-level bench) left three survivors: 103, 104 and 107.
 We made each one by hand on a copy of the RTL under ``build/`` and ran the twelve runs and the engine's unit bench on that copy.
 The case ``intra_chroma``, added to the ``intra`` run afterwards, kills 103 in the top-level bench.
+Sign-off's function checks on that bench (run ``function-103``, ``--only lock,design,bench,coverage,mutants``) then left only 104 and 107, with 100% of all mutants and 90% of control mutants killed (85% before), 98.86% of lines and 98.04% of branches covered.
 
 Mutant 103 inverts ``log2 == 3'd2`` in the speculation test of ``residual_enter`` in ``u_step_0``, the copy of the sequencer for a regular bin of 0.
 The engine also takes that copy's result in the steps without a bin, such as ``PH_RES_DONE``.
