@@ -25,3 +25,5 @@ rtl-probe-2,rtl_check_names.rst,48b1abc,global_place,,,,,,,,
 signoff-7,signoff_freeze_clean.rst,48b1abc,final,0.035,0.000,0.002,0,0,,65845,17.6
 release-flow,release_1_0.rst,48b1abc,final,0.035,0.000,0.002,0,,,65845,17.6
 ci-rehearsal,release_1_0.rst,48b1abc,global_place,,,,,,,,
+signoff-8,signoff_rtl_retry.rst,48b1abc,final,0.035,0.000,0.002,0,0,,65845,17.6
+function-103,signoff_rtl_retry.rst,48b1abc,,,,,,,,,

@@ -19,7 +19,7 @@ Every check that finished passed, within 21 minutes of the start of the sign-off
    N/A   frozen (the configuration freezes nothing), rebuilt (no view listed), antenna (the kit has no rules)
 
 The ``rtl`` check then ran alone.
-Its first proof step wrote no counterexample, as in ``rtl-probe-2``, and it went on to settle the undecided registers, at 13 to 40 GB resident and 20 GB of swap, on one core.
+Its first ABC call took the whole miter and had written no result when the run was stopped (``runs/signoff_rtl_retry.rst``), at 13 to 40 GB resident and 20 GB of swap, on one core.
 It had not finished when the run was stopped, 3 hours 41 minutes after the sign-off command started, so the run gave no verdict and wrote no record, and the checks that wait for it (``levels``, ``goals``, ``faults``, ``record``) did not run.
 
 Figures
