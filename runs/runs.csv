@@ -27,3 +27,4 @@ release-flow,release_1_0.rst,48b1abc,final,0.035,0.000,0.002,0,,,65845,17.6
 ci-rehearsal,release_1_0.rst,48b1abc,global_place,,,,,,,,
 signoff-8,signoff_rtl_retry.rst,48b1abc,final,0.035,0.000,0.002,0,0,,65845,17.6
 function-103,signoff_rtl_retry.rst,48b1abc,,,,,,,,,
+ci-rehearsal-8,signoff_rtl_retry.rst,48b1abc,global_place,,,,,,,,

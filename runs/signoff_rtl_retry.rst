@@ -77,3 +77,9 @@ It passed all five checks (SIGNOFF PARTIAL, as with every ``--only`` run).
    * - Workload bin rate, FIFO read, replay
      - 1.120, 3, 3
      - 1.120, 3, 3
+
+CI rehearsal
+------------
+
+``.ci/run`` in a fresh clone at b378939 with an empty HOME and ``CI_THREADS=14``, with nothing else running, printed "ci: 7 passed, 0 failed" after 11 minutes 21 seconds.
+The function step, which runs the new case, took 676 s of that.
