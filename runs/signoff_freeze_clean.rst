@@ -20,6 +20,7 @@ Every check that finished passed, within 21 minutes of the start of the sign-off
 
 The ``rtl`` check then ran alone.
 Its first ABC call took the whole miter and had written no result when the run was stopped (``runs/signoff_rtl_retry.rst``), at 13 to 40 GB resident and 20 GB of swap, on one core.
+The same call on the same miter took 6 minutes in run ``rtl-p32`` with longer time-outs; its empty log here most likely means that the check's default time-out ended it and the check worked on without it (``runs/rtl_check_points.rst``).
 It had not finished when the run was stopped, 3 hours 41 minutes after the sign-off command started, so the run gave no verdict and wrote no record, and the checks that wait for it (``levels``, ``goals``, ``faults``, ``record``) did not run.
 
 Figures

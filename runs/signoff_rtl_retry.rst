@@ -47,6 +47,15 @@ No verdict was given and no record written, and ``levels``, ``goals``, ``faults`
 
 The figures of the other checks equal those of ``signoff-7`` (``runs/signoff_freeze_clean.rst``), since the layout is the same file.
 
+Correction after run ``rtl-p32``
+--------------------------------
+
+``runs/rtl_check_points.rst`` reads the check's folder step by step and the process log of this run.
+The check made three ABC calls here, not two: between the two above, a call on the whole miter (9,827 outputs, 6.28 million AND nodes, conflict limit 100) was running five minutes before the call with the limit of 3,000 started, and the 1.3 MB miter of that call is its rest.
+The same whole-miter call took 6 minutes in ``rtl-p32``.
+In ``signoff-7`` it left an empty log, which ABC writes only at its end; the likely reading is that the check's time-out at the default ``patience`` ended it and the check went on without it, not that ABC ran for three hours.
+What took the hours in ``signoff-8`` is the check's random runs over the 13 points that its proof left undecided.
+
 What failed or went unchecked
 -----------------------------
 

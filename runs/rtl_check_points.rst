@@ -1,0 +1,70 @@
+The points that the rtl check leaves to random runs
+==================================================
+
+The ``rtl`` check of the sign-off command compares the final netlist with the RTL register by register.
+What it cannot prove it judges over 64 random runs of 20,000 cycles, as ``signoff help logic`` says.
+In ``signoff-8`` (``runs/signoff_rtl_retry.rst``) it worked for hours without a verdict after its proof steps.
+This record reads what the check left in its own folder, to find which points it hands to the random runs and why, and what the ``patience`` setting changes.
+
+Run ``rtl-p32``
+---------------
+
+``signoff run signoff/cabac_dec.toml --only rtl --out build/signoff/rtl_p32`` in the clone of ``signoff-8`` (commit c28c7b3, final DEF of the freeze), with ``patience = 32`` instead of 4 in the working copy of ``signoff/cabac_dec.toml`` (not committed), alone on the machine.
+The check's folder was read every 20 seconds while it ran; the run was stopped once its last proof step had written its rest, 30 minutes after the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof step (ABC call) of the ``rtl`` check
+     - ``signoff-8``, ``patience = 4`` (folder and process log)
+     - ``rtl-p32``, ``patience = 32`` (folder)
+   * - 1: outputs, AND nodes, conflict limit
+     - 110, 23,064, 100: all proved
+     - 110, 23,064, 100: all proved, 17 minutes after the start
+   * - 2: the whole miter
+     - 9,827 outputs, 6.28 M nodes, limit 100; running at 18:02, finished before 18:07
+     - 9,827 outputs, 6.28 M nodes, limit 100; 6 minutes
+   * - 3: the rest of step 2
+     - 338,666 nodes, limit 3,000; rest 16,043 nodes
+     - 338,666 nodes, limit 3,000; rest 16,043 nodes, 2 minutes
+   * - then
+     - one core, 6 to 45 GB, 3 h 35 min without a verdict
+     - stopped
+
+The rest files of the two runs are the same but for the time stamp that ABC writes into them.
+A thirty-two-fold ``patience`` changes no conflict limit and no step: it lengthens time-outs only.
+The record of ``signoff-8`` named two ABC calls; the process log of that run shows the second one above between them, so there were three.
+
+The 13 points
+-------------
+
+The rest of step 3 has 9,827 outputs, of which 13 are not constant: these are the points left to the random runs.
+The files carry no names.
+The inputs of the miter follow the order of the kept registers of the synthesis register record (9,717 registers, sorted by name): each cone reads whole registers, such as ``u_engine/u_loop/range[0]`` to ``[8]``, at those places.
+The outputs follow the same order two places later: in 238 of 242 sampled outputs the cone reads the register two places before it in that order and no other near one, as a next state reads its own register.
+On that reading the 13 points are these (the cone of ``state_q[101][0]`` reads ``init_values[5]``, since context 101 is initialised in lane 101 mod 8 = 5, and that of ``state_q[32][6]`` reads ``init_values[0]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register bits
+     - AND nodes in the cone
+     - Logic that makes the point hard (cofactor of one register input of the rest)
+   * - ``u_engine/u_contexts/state_q``: [101][0], [101][5], [101][6], [102][5], [103][6], [111][6], [118][5], [126][5], [134][5], [154][6], [32][6] (bit 0 is valMps, bits 5 and 6 the top of pStateIdx)
+     - 2,282 to 2,394 each
+     - the context initialisation: with ``init_write`` at 0 all 11 are proved at the check's limit of 3,000 conflicts. Their cones hold the product of slope and QP of the HEVC context initialisation (``init_state`` in ``rtl/cabac_engine_contexts.sv``), which synthesis builds in its own form.
+   * - ``u_engine/state[183]`` (``work.last_y[0]``) and ``u_engine/state[188]`` (``work.last_x[0]``)
+     - 9,698 and 9,793
+     - the sequencer's step in the phases 48 to 55 (last position, coded sub-block, significance and greater-1 flags) with ``work.count`` at 4; with ``replay_q`` at 1 both are proved. Their cones run through the chain of comparisons and subtractions of range and offset by which the engine decodes several bins in one cycle, 392 levels deep.
+
+ABC's SAT solver on this rest, outside the sign-off command and only as a probe: at the check's limit of 3,000 conflicts all 13 stay undecided (1.3 s); at 10,000 one stays; at 15,000 all 13 are proved unsatisfiable, that is, netlist and RTL agree on them (3.5 s, 6,700 conflicts on average).
+This probe is no part of the sign-off and stands in for nothing; the stand-in for the ``rtl`` check stays ``make equivalence CHECK_STAGE=final`` (``signoff/pending``).
+
+What follows
+------------
+
+- The check's random runs, not its proof, are what takes hours on this design: 64 runs of 20,000 cycles of a netlist of about 66,000 cells and of the RTL beside it, in one process.
+  Their length does not depend on how many points are left, as long as one is.
+- The proof's conflict limits do not follow ``patience``, so no setting of the configuration moves these 13 points into the proof.
+- Rewriting RTL for the sake of the check's conflict limit was not done: the RTL is frozen, and the two sequencer points lie on the engine's bin decoding, the block's critical logic.
+  The 11 context points alone would not remove the random runs.
