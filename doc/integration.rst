@@ -380,7 +380,7 @@ The following figures and views are estimates:
 Open items
 ----------
 
-* The block is not signed off. In ``signoff-7`` and ``signoff-8`` every check that finished passed, but the RTL check ran for more than three hours (``runs/signoff_freeze_clean.rst``) and, with every time-out four times the default, for 4 hours 8 minutes (``runs/signoff_rtl_retry.rst``) without a verdict.
+* The block is not signed off. In ``signoff-7``, ``signoff-8`` and ``signoff-9`` every check that finished passed, but the RTL check gave no verdict: it ran for more than three and a half hours in each run without finishing, and its proof leaves 13 of 9,827 points to random runs that take longer than that (``runs/signoff_freeze_clean.rst``, ``runs/signoff_rtl_retry.rst``, ``runs/rtl_check_points.rst``).
 * ``signoff/pending`` holds the RTL check, whose reason starts with ``tool:`` because the check cannot finish on this machine. Before the freeze it found 2 of 9,719 registers different, which came from its reader's numbering of a one-bit unpacked array and were mended at 48b1abc (``runs/rtl_check_names.rst``). The equivalence proof of the final netlist, with the registers free, stands in for it.
 * The context table holds 186 entries, of which the parsed syntax uses 154. The other 32 are loaded at initialization and never read, and whether to parse their elements or shrink the table is still open (specification, Open questions).
 * Tiles, wavefronts and PCM are not parsed, so the host must not start such a substream.

@@ -60,6 +60,19 @@ On that reading the 13 points are these (the cone of ``state_q[101][0]`` reads `
 ABC's SAT solver on this rest, outside the sign-off command and only as a probe: at the check's limit of 3,000 conflicts all 13 stay undecided (1.3 s); at 10,000 one stays; at 15,000 all 13 are proved unsatisfiable, that is, netlist and RTL agree on them (3.5 s, 6,700 conflicts on average).
 This probe is no part of the sign-off and stands in for nothing; the stand-in for the ``rtl`` check stays ``make equivalence CHECK_STAGE=final`` (``signoff/pending``).
 
+Run ``signoff-9``
+-----------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=14`` in a fresh clone at 962af79 (the freeze's RTL, ``patience = 4``, an empty pending list), with ``build/`` linked to an empty folder and 64 GB of swap beside the machine's 48 GB, started at the beginning of a session to give the random runs more time than ``signoff-8`` had.
+The flow rebuilt every stage; the final DEF is byte for byte that of ``signoff-8``.
+Every check but ``rtl`` passed within 21 minutes of the sign-off command's start, as in ``signoff-7`` and ``signoff-8``: 26 PASS (``gatesim`` now with the ``intra_chroma`` case in the ``intra`` run, 24 of 24) and 3 N/A (``rebuilt``, ``frozen``, ``antenna``).
+The mutant check's survivors were 104 and 107, as in ``function-103``.
+
+The ``rtl`` check took the three proof steps of the table above at the same sizes and limits, and wrote the same rest of 16,043 nodes 31 minutes after the sign-off command started (23:10 to 23:41).
+Its random runs then worked on one core, at 14 to 47 GB resident with 14 GB of swap, and wrote nothing to the check's folder.
+They had not finished 3 h 58 min after the rest was written (4 h 29 min into the sign-off command, at 03:39), when the run was stopped to land the session.
+No verdict, no record; ``levels``, ``goals``, ``faults`` and ``record`` did not run, nor did the own checks and unit benches that ``make signoff`` runs after the sign-off command.
+
 What follows
 ------------
 
