@@ -76,8 +76,13 @@ No verdict, no record; ``levels``, ``goals``, ``faults`` and ``record`` did not 
 What follows
 ------------
 
-- The check's random runs, not its proof, are what takes hours on this design: 64 runs of 20,000 cycles of a netlist of about 66,000 cells and of the RTL beside it, in one process.
-  Their length does not depend on how many points are left, as long as one is.
+- The check's proof ends about 31 minutes into a whole run; what takes the hours after it is the step that judges the 13 points over random runs (64 runs of 20,000 cycles, by the check's description), on one core in one process.
+  How that step's time depends on the number of points was not measured.
 - The proof's conflict limits do not follow ``patience``, so no setting of the configuration moves these 13 points into the proof.
 - Rewriting RTL for the sake of the check's conflict limit was not done: the RTL is frozen, and the two sequencer points lie on the engine's bin decoding, the block's critical logic.
   The 11 context points alone would not remove the random runs.
+
+CI rehearsal
+------------
+
+``.ci/run`` in a fresh clone at 45ab84f with an empty HOME and ``CI_THREADS=14``, with nothing else running: "ci: 7 passed, 0 failed" in 11 min 31 s (the function step 685 s; its mutant check left survivors 104 and 107; bin rate 1.12, FIFO read 3, replay 3).

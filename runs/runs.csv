@@ -30,3 +30,4 @@ function-103,signoff_rtl_retry.rst,48b1abc,,,,,,,,,
 ci-rehearsal-8,signoff_rtl_retry.rst,48b1abc,global_place,,,,,,,,
 rtl-p32,rtl_check_points.rst,48b1abc,final,,,,,,,,
 signoff-9,rtl_check_points.rst,48b1abc,final,0.035,0.000,0.002,0,0,,65845,17.6
+ci-rehearsal-9,rtl_check_points.rst,48b1abc,global_place,,,,,,,,
