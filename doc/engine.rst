@@ -43,7 +43,7 @@ Each copy keeps only the phases of its own kind, so the bypass bins never reach 
 Where a bypass run ends in a context that the state alone decides, that state is read during the run's last step and ``run_exit`` marks it valid.
 This covers the step after a group's coefficients (the next group, residual, TU or CU), ``intra_chroma_pred_mode`` after the luma modes, the transform tree after ``intra_chroma_pred_mode``, ``mvp_lX_flag`` after an MVD, the PU elements or the next CU after ``merge_idx``, the PU elements after ``ref_idx_lX`` or an AMP bin, and the TU's first residual after the sign of ``cu_qp_delta_abs``.
 The context after a group's coefficients depends on fields that hold still through the group, and a run never starts in a group's first step, so the engine registers it a cycle ahead (``exit_group_q``) to keep the walk out of the read path.
-The last-position suffix is at most three bins, so the step that starts it also ends it.
+The last-position suffix is at most three bins, so the step that starts it also ends it, and the bypass step's fourth bin serves only the MVD and QP suffixes.
 For a suffix of one or two bins the regular copy ``u_step_0`` works out the context of the residual's first group for each value of the step's first two bins (``last_exit_ctx``), and the bins pick one before the read.
 A suffix of three bins (12 of 320 on the workload) leaves its group to a fetch, which saves half of the candidates.
 After any other bypass step the next regular bin's state is read in a cycle of its own (the fetch).
@@ -52,7 +52,7 @@ Context table
 -------------
 
 ``cabac_engine_contexts`` holds the 186 states in flops as ``{pStateIdx, valMPS}``.
-A start without ``start_dep`` fills eight entries a cycle by the standard's equations, with the initValue lookup one cycle ahead of the arithmetic, so the table is ready 25 cycles after the start.
+A start without ``start_dep`` fills eight entries a cycle by the standard's equations, in four stages, each ending in a register: the initValue lookup, the product of slope and QP with the offset index beside it, the state, and the write. The table is ready 27 cycles after the start.
 A dependent start keeps the table as the previous substream left it.
 The first CTU's column and row come from a 16-cycle division of ``FIRST_CTU`` by the picture width in CTBs, which runs beside the initialization.
 

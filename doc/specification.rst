@@ -657,7 +657,23 @@ The new freeze takes these changes, each with its reason:
      - the two ``mvp_l`` flags of a prediction unit are one packed 2-bit register instead of a one-bit unpacked array
      - sign-off's ``rtl`` check found ``syn_word[42]`` and ``[43]`` different, because its reader numbers the bits of a one-bit unpacked array the other way round from synthesis and so paired the two flags crosswise (``runs/rtl_check_names.rst``)
 
-No RTL change has been made since this freeze.
+RTL changes after the freeze
+----------------------------
+
+Three changes followed the freeze, all for one report: sign-off's ``rtl`` check, which compares the final netlist with the RTL register by register, proved 9,814 of its 9,827 points at its fixed conflict limit and left 13 to random runs that did not finish within a session in three whole runs (``runs/rtl_check_points.rst``).
+Each change keeps the function of the block, which the top-level bench, the unit benches and the workload rate show; the outline stays that of the freeze.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Context initialization in four register stages (initValue lookup, the product of slope and QP with the offset index beside it, the state, the write): each entry's next state reads registers only, and the product reads 10 bits. The table is ready 27 cycles after a start instead of 25.
+     - 11 of the 13 undecided points were context-table bits whose next state held the product of slope and QP behind the write multiplexers; with the state in its own register, 6 of its bits were still undecided (run ``rtl-probe-3``), and none once the product has its own register (run ``rtl-probe-4``).
+   * - The bypass step takes a fourth bin only for the MVD and QP suffixes, not for a last-position suffix, which has at most three bins.
+     - The other two undecided points, ``last_x[0]`` and ``last_y[0]`` of the sequencer, were undecided only with a suffix count of 4, which no stream reaches; they are proved since (run ``rtl-probe-3``).
+   * - The CTU address counts on in the engine's sequencer register at a terminate step with ``end_of_slice_segment_flag`` 0, and the step copies pass it through.
+     - After the two changes above the check left one point, ``ctu_addr[15]``, undecided behind the bypass step copy (run ``rtl-probe-4``).
 
 Open questions
 --------------
