@@ -79,8 +79,38 @@ What follows
 - The check's proof ends about 31 minutes into a whole run; what takes the hours after it is the step that judges the 13 points over random runs (64 runs of 20,000 cycles, by the check's description), on one core in one process.
   How that step's time depends on the number of points was not measured.
 - The proof's conflict limits do not follow ``patience``, so no setting of the configuration moves these 13 points into the proof.
-- Rewriting RTL for the sake of the check's conflict limit was not done: the RTL is frozen, and the two sequencer points lie on the engine's bin decoding, the block's critical logic.
+- Rewriting RTL for the sake of the check's conflict limit was not done at signoff-9: the RTL is frozen, and the two sequencer points lie on the engine's bin decoding, the block's critical logic.
   The 11 context points alone would not remove the random runs.
+  The probes below found the cause of each point and changed the RTL after the freeze.
+
+Probes after the freeze: RTL that the proof decides
+---------------------------------------------------
+
+The points left to the random runs were read by cofactoring the rest of the check's last proof step outside the sign-off command: one register input of the rest set to 0 or 1, then ABC's ``&sat -C 3000`` on the outputs, as in the check's own call.
+For ``last_x[0]`` and ``last_y[0]`` the rest is decided once the sequencer's ``work.count`` is at most 3; with the phase and the count both fixed, only ``PH_LAST_X_SUFFIX`` and ``PH_LAST_Y_SUFFIX`` with a count of 4 stay undecided.
+A last-position suffix has at most three bins (its prefix is at most 9), so that state is never reached, but the bypass step took a fourth bin there and ran the suffix through four chained bypass decodes.
+
+Each probe below is ``signoff run signoff/cabac_dec.toml --only rtl`` with its own ``--out`` and ``-D flow=`` pointing at a folder whose ``final/cabac_dec.def`` is the global-placement DEF of ``make global_place`` on the RTL of that probe (as for ``rtl-probe-1``), with 64 GB of swap on the machine; the first two were stopped once the last proof step had written its rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Points, undecided after the proof
+     - Result
+   * - ``rtl-probe-3``
+     - working tree on 7f14d55: the context states in a register of their own; no fourth bypass bin for a last-position suffix
+     - 9,886, 6: ``init_states_q[0][2]``, ``[0][3]``, ``[0][4]``, ``[1][2]``, ``[2][4]``, ``[5][2]`` (the product of slope and QP, the offset, the clipping and the mapping in one cone of 15 register bits)
+     - stopped at its random runs; ``last_x[0]``, ``last_y[0]`` and the 11 context-table bits proved
+   * - ``rtl-probe-4``
+     - as ``rtl-probe-3`` with the product of slope and QP in a register of its own (a cone of 10 bits) and the state in the next stage
+     - 9,997, 1: ``u_engine/state[378]``, ``ctu_addr[15]``, undecided in the phases ``PH_MERGE_IDX``, ``PH_SIGN`` and ``PH_REM_PREFIX``, where no step changes the address
+     - stopped at its random runs
+   * - ``rtl-probe-5``
+     - commit 996e1b1: as ``rtl-probe-4`` with the CTU address counted in the engine's sequencer register and passed through the step copies
+     - 9,998, none (empty ``points.txt``)
+     - ``PASS  rtl          6 of 6 items passed, 1593 s``
 
 CI rehearsal
 ------------

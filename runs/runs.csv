@@ -31,3 +31,6 @@ ci-rehearsal-8,signoff_rtl_retry.rst,48b1abc,global_place,,,,,,,,
 rtl-p32,rtl_check_points.rst,48b1abc,final,,,,,,,,
 signoff-9,rtl_check_points.rst,48b1abc,final,0.035,0.000,0.002,0,0,,65845,17.6
 ci-rehearsal-9,rtl_check_points.rst,48b1abc,global_place,,,,,,,,
+rtl-probe-3,rtl_check_points.rst,7f14d55+,global_place,,,,,,,,
+rtl-probe-4,rtl_check_points.rst,7f14d55+,global_place,,,,,,,,
+rtl-probe-5,rtl_check_points.rst,996e1b1,global_place,,,,,,,,
