@@ -7,10 +7,10 @@ That channel meets the block on its north edge: slice data comes in as 128-bit w
 The south edge carries the 32-bit AXI4-Lite register port, the two clocks, the reset and the scan ports.
 Inside are nine SRAM macros (eight for the bin FIFO and one line buffer) and the standard cells, with signals on M1 to M7 and the supply grid on M8 and M9.
 
-The block is not signed off, and the open items are listed at the end of this page.
+The block is signed off: run ``signoff-10``, the whole sign-off from a clean clone at commit 24274e7 (RTL 996e1b1 on the outline of the RTL freeze at 48b1abc), gave ``SIGNOFF PASS`` (``runs/signoff_pass.rst``). The open items are listed at the end of this page.
 Every figure below names the run that gave it.
-Run ``freeze-1`` is the first layout of the RTL freeze at commit 48b1abc. Run ``signoff-7``, the whole sign-off from a clean clone, rebuilt the same layout (its final DEF is identical byte for byte) and gave the sign-off figures below, but its register-by-register RTL check did not finish, so it has no verdict.
-Figures of ``signoff-4`` come from the last whole sign-off that gave a verdict, on the previous freeze (RTL 191e9e8, eight coefficient lanes, a slightly larger outline), and are marked where they are the only figure we have.
+Figures named ``signoff-10 layout`` come from the flow's own stage reports on the final layout of that run (the same DEF, byte for byte, built for ``rtl-probe-5``), not from the sign-off command.
+Figures of ``freeze-1`` come from the first layout of the freeze at 48b1abc, before the three RTL changes after it, and are marked where they are the only figure we have.
 
 Outline
 -------
@@ -29,23 +29,23 @@ The limits allow a later freeze only to shrink the die.
    * - Die
      - 198.504 um by 133.380 um (26,476.5 um2)
      - floorplan report
-     - ``freeze-1``
+     - ``signoff-10``
    * - Core
      - 196.344 um by 131.220 um, from (1.08, 1.08) um
      - ``flow/outline.tcl``, floorplan report
-     - ``freeze-1``
+     - ``signoff-10``
    * - Standard cell area at synthesis, SRAM macro area
-     - 7,316.6 um2, 5,979.1 um2
+     - 7,355.9 um2, 5,979.1 um2
      - floorplan report
-     - ``freeze-1``
+     - ``signoff-10 layout``
    * - Utilization at the floorplan, before and after the scan flops
-     - 51.96%, 54.70%
+     - 52.11%, 54.91%
      - floorplan report
-     - ``freeze-1``
-   * - Cells after placement
-     - 58,423
-     - placement figures
-     - ``freeze-1``
+     - ``signoff-10 layout``
+   * - Cells after placement, after routing
+     - 58,413, 65,955
+     - placement figures, sign-off
+     - ``signoff-10 layout``, ``signoff-10``
 
 Placement and keep-out
 ----------------------
@@ -57,7 +57,7 @@ The block's pins lie on the kit's M5 tracks (0.012 um plus a multiple of 0.048 u
 The LEF abstract obstructs M1 to M9 over the whole die except a 1.08 um strip along the west and east edges, with openings only at the pins.
 Chip signals must therefore not cross the block on any routing layer up to M9, and the Pad layer above it is left open.
 We checked this by writing the abstract the way the views step does, from the final DEF of ``freeze-1``, outside the flow.
-The views themselves were built by ``make views`` in the release clone at 55b68be, on the same final DEF, and passed their checks (``runs/handoff_views.rst``).
+The views of ``signoff-10`` were built by ``make views`` in its clone and passed their checks, among them the LEF's pins against the pin plan and the layout and its obstruction of M1 to M7 (``runs/signoff_pass.rst``).
 
 Apart from the pins, the block's cells, taps and supply shapes stay more than 1 um inside the die edge.
 No placement halo or north routing channel for the chip has been derived or checked, and the chip team sets both.
@@ -71,7 +71,7 @@ On the north edge each bus runs LSB first from west to east, and its valid and r
 The AXI pins are in alphabetical order of their port names, each bus LSB first.
 Positions are pin centres measured from the die's west edge.
 
-.. list-table:: Pins of run ``freeze-1``, read from its final DEF
+.. list-table:: Pins of run ``signoff-10``, read from its pin-order file
    :header-rows: 1
 
    * - Pins, west to east
@@ -111,7 +111,7 @@ Positions are pin centres measured from the die's west edge.
      - 4.32 to 4.37
 
 The north pitch is nine M5 tracks, with four steps of ten where the even spread rounds up.
-``make views`` writes the pin order to ``build/views/cabac_dec_pins.txt``, one line a pin with its edge, position in um, layer and port, the north edge first and each edge from west to east (for example ``north 1.308 M5 bs_data[0]``).
+``make views`` writes the pin order to ``build/flow/views/cabac_dec_pins.txt``, one line a pin with its edge, position in um, layer and port, the north edge first and each edge from west to east (for example ``north 1.308 M5 bs_data[0]``).
 That file, not this table, is the reference for the chip's channel.
 
 Supply and IR drop
@@ -120,7 +120,7 @@ Supply and IR drop
 The block's supply pins are its M9 straps, which run north to south over the whole core height.
 Below them the grid has M8 straps, a mesh on M5 to M7 and the kit's rails on M1 and M2.
 
-.. list-table:: Supply straps of run ``freeze-1``
+.. list-table:: Supply straps of run ``freeze-1`` (``signoff-10`` has the same 17 and 18 straps on M9 from the same grid script and outline)
    :header-rows: 1
 
    * - Net
@@ -158,7 +158,7 @@ The placement estimate below is made at SS (0.63 V) with every input toggling 0.
    * - Static drop at sign-off, VDD and VSS
      - 0.40%, 0.39%
      - 2.60%, 2.61%
-     - ``signoff-7``
+     - ``signoff-10``
    * - Static drop estimate after placement, VDD and VSS
      - 1.77%, 1.84%
      - 1.23%, 1.16%
@@ -178,30 +178,32 @@ The table gives the insertion delay from each clock port to the block's register
 Clock gates and SRAM clock pins are not counted as registers there.
 The port budgets count from the mean, so the last rows give how far the registers on port paths lie from it.
 
-.. list-table:: Clock figures of run ``freeze-1``, after the ECO
+.. list-table:: Clock figures of the ``signoff-10 layout``, after the ECO
    :header-rows: 1
 
    * - Figure
      - SS (ps)
      - FF (ps)
    * - ``core_clk`` insertion delay
-     - 261.0
-     - 150.9
+     - 260.5
+     - 149.8
    * - ``core_clk`` spread
-     - 48.2
-     - 36.7
+     - 78.4
+     - 50.0
    * - ``cfg_clk`` insertion delay
-     - 267.7
-     - 155.4
+     - 259.4
+     - 151.1
    * - ``cfg_clk`` spread
-     - 8.4
-     - 5.2
-   * - ``core_clk`` port registers (2,137), largest offset from the mean
-     - 33.9
-     - 20.0
-   * - ``cfg_clk`` port registers (208), largest offset from the mean
-     - -5.0
-     - 2.8
+     - 4.1
+     - 4.2
+   * - ``core_clk`` port registers (4,065), largest offset from the mean
+     - 56.6
+     - 29.1
+   * - ``cfg_clk`` port registers (267), largest offset from the mean
+     - -2.4
+     - -2.1
+
+The stage report counts every register within six cells of a port (``flow/clocks.tcl``); sign-off's ``clocks`` check counts 480 ``core_clk`` and 90 ``cfg_clk`` port registers and found them within 12.0 ps and 2.1 ps of the mean at SS (run ``signoff-10``, limits 62.5 ps and 125 ps), with a clock skew of 78.3 ps and a clock-pin slew of 37.0 ps at TT.
 
 Reset and the first access
 --------------------------
@@ -271,18 +273,20 @@ Minimum delays are 0 ps on every port, so the hold checks assume that data launc
 Data and valid inputs go straight into registers at the pins, and every data, valid and ready output comes from a register.
 A ready input drives the load enables of its output register and skid buffer in the cycle it is seen.
 
-.. list-table:: Timing of run ``freeze-1`` after the ECO, flow stage report with 5% OCV
+.. list-table:: Timing of the ``signoff-10 layout`` after the ECO, flow stage report with 5% OCV
    :header-rows: 1
 
    * - Mode
      - Setup, worst slack at SS
      - Hold, worst slack at SS and FF
    * - ``func``
-     - +25.6 ps
-     - +10.6 ps, +4.5 ps
+     - +18.8 ps
+     - +16.4 ps, +3.6 ps
    * - ``shift``
-     - +926.4 ps
-     - +10.6 ps, +4.5 ps
+     - +924.7 ps
+     - +16.4 ps, +3.6 ps
+
+Sign-off's ``slack`` check on the same layout (run ``signoff-10``) gave setup +30.8 ps (func, SS), +307.5 ps (TT) and +386.6 ps (FF), and hold +17.0 ps (SS), +9.6 ps (TT) and +4.3 ps (FF) in both modes.
 
 Scan
 ----
@@ -292,7 +296,7 @@ In shift mode both clock ports carry one 100 MHz tester clock and ``scan_en`` is
 In functional mode ``scan_en`` must be held at 0, as the constraints assume.
 Chains never mix clock domains, and each scan output is driven by a buffer at the chain's end.
 
-.. list-table:: Scan chains of run ``freeze-1``
+.. list-table:: Scan chains of run ``signoff-10``
    :header-rows: 1
 
    * - Chain
@@ -302,25 +306,24 @@ Chains never mix clock domains, and each scan output is driven by a buffer at th
    * - 0
      - ``core_clk``
      - ``scan_in[0]``, ``scan_out[0]``
-     - 3,115
+     - 3,172
    * - 1
      - ``core_clk``
      - ``scan_in[1]``, ``scan_out[1]``
-     - 3,115
+     - 3,172
    * - 2
      - ``core_clk``
      - ``scan_in[2]``, ``scan_out[2]``
-     - 3,114
+     - 3,172
    * - 3
      - ``cfg_clk``
      - ``scan_in[3]``, ``scan_out[3]``
      - 371
 
-The lengths were counted on the final DEF of ``freeze-1`` with a short OpenROAD script outside the flow, which follows each ``scan_in`` through buffers to a scan input and on from that flop's output until it reaches ``scan_out``.
-All 9,715 scan flops of the layout lie on the four chains, and the counts agree with the stitching list of global placement.
+The lengths are those that the project's scan check traced through the final netlist of ``signoff-10`` against the stitching list of global placement, and ``make flow-check`` found every scan flop on a chain: 9,887 scan flops on the four chains.
 Left off the chains are the two synchronizer first stages (``u_sync_core.stage1`` and ``u_sync_cfg.stage1``), which sample ``rst_n`` unclocked, the 14 clock gates and the nine SRAM macros, which have neither scan nor a built-in self-test.
 Only shift is constrained. No capture or at-speed mode is timed, and the project writes no test patterns.
-The project's scan flush simulation shifted a pattern through all four chains of the final netlist in the release clone (``make own-checks``, same final DEF) and passed.
+The project's scan flush simulation shifted a pattern through all four chains of the final netlist in ``signoff-10`` (``make own-checks``) and passed.
 
 Power
 -----
@@ -332,8 +335,8 @@ Power
      - Value
      - Run
    * - Power of one instance on the testbench workload, typical corner
-     - 45.4 mW, of which 33.4 mW is in the SRAM macros (their Liberty power with the stated macro power added)
-     - ``signoff-7`` (summed from its power check's table of instances; the run wrote no report)
+     - 45.74 mW, of which 33.37 mW is in the SRAM macros (their Liberty power with the stated macro power added)
+     - ``signoff-10``
    * - Same, previous freeze with eight lanes
      - 45.6 mW
      - ``signoff-4``
@@ -344,7 +347,7 @@ The figure rests on the typical-only SRAM models and on the Liberty power of the
 Views and estimates
 -------------------
 
-``make views`` writes the hand-off views from the final database into ``build/views/``, and ``make final`` writes the GDS.
+``make views`` writes the hand-off views from the final database into ``build/flow/views/``, and ``make final`` writes the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +356,7 @@ Views and estimates
      - File
      - Note
    * - Layout
-     - ``build/final/cabac_dec.gds``
+     - ``cabac_dec.gds``
      - The nine SRAM cells are empty, because the kit provides only their abstracts.
    * - Abstract
      - ``cabac_dec.lef``
@@ -366,7 +369,7 @@ Views and estimates
      - The netlist leaves out fill, tap and decap cells.
    * - Constraints
      - ``cabac_dec_func.sdc``, ``cabac_dec_shift.sdc``
-     - They source the sign-off command's ``sdc.tcl`` for the mean clock arrival, which the chip's timer needs beside them.
+     - They stand alone: each names the register clock pin nearest the mean clock arrival as the reference of its port delays, with the mean in a comment, and reads in a plain OpenROAD session.
    * - Pin order
      - ``cabac_dec_pins.txt``
      - See Pins.
@@ -375,15 +378,15 @@ The following figures and views are estimates:
 
 * The SRAM Liberty models have one typical corner (0.7 V, 25 C). The block's timing at SS and FF uses them with a 10% derate in place of the 5% OCV, so every path through a macro, and the block's own Liberty views, rest on that model.
 * Power, and the IR drop that follows from it, use the same typical SRAM models with the stated macro power added.
-* The ``freeze-1`` figures come from the flow's own stage reports, not from a sign-off run.
+* The ``freeze-1`` and ``signoff-10 layout`` figures come from the flow's own stage reports, not from a sign-off run.
 
 Open items
 ----------
 
-* The block is not signed off. In ``signoff-7``, ``signoff-8`` and ``signoff-9`` every check that finished passed, but the RTL check gave no verdict: it ran for more than three and a half hours in each run without finishing, and its proof leaves 13 of 9,827 points to random runs that take longer than that (``runs/signoff_freeze_clean.rst``, ``runs/signoff_rtl_retry.rst``, ``runs/rtl_check_points.rst``).
-* ``signoff/pending`` holds the RTL check, whose reason starts with ``tool:`` because the check cannot finish on this machine. Before the freeze it found 2 of 9,719 registers different, which came from its reader's numbering of a one-bit unpacked array and were mended at 48b1abc (``runs/rtl_check_names.rst``). The equivalence proof of the final netlist, with the registers free, stands in for it.
+* ``signoff/pending`` is empty. The RTL check, which gave no verdict in ``signoff-7`` to ``signoff-9``, proves every point since the RTL changes after the freeze (``runs/rtl_check_points.rst``).
+* Three mutants survive sign-off's mutant check (104, 107, 110); ``doc/verification.rst`` gives what is known of each.
 * The context table holds 186 entries, of which the parsed syntax uses 154. The other 32 are loaded at initialization and never read, and whether to parse their elements or shrink the table is still open (specification, Open questions).
 * Tiles, wavefronts and PCM are not parsed, so the host must not start such a substream.
 * The plan's path from the FIFO packer around the banks to the debinarizer is not built. The rate budget puts its gain at about 0.01 bins a cycle.
-* No release run has been made, because the release bars need the record of a whole run that finished.
+* The release run compares with the record of ``signoff-10``; its verdict is in the README's Release 1.0 section once it has run.
 * The chip's halo and north routing channel have not been derived, and the 50 ps between the clock ports is for the chip to meet and check.

@@ -426,6 +426,19 @@ The top-level bench sees the residual decoded in the predicted scan.
      - ``PH_CTU_LB`` dropped from the silent set
      - Killed by ``cabac_engine_tb``, which sign-off's mutant check does not run. The register-wait check fails on ``ctb16``, ``ctb16_replay``, ``ctb32_replay``, ``dependent``, ``features`` and ``workload`` (1 to 48 waits) and passes on the RTL. The line-buffer output is valid only in the cycle after its read, so the extra wait takes the above row's flags from an invalid word. The top-level bench does not drive ``rec_ready``, and the FIFO seldom lowers it in the cycle after a CTU start.
 
+The RTL changes after the freeze (specification, "RTL changes after the freeze") changed the draw.
+The mutant check of the whole run ``signoff-10`` at 24274e7, with the same bench, left 104, 107 and 110, with 100% of all mutants and 85% of control mutants killed; run ``function-p5`` (``--only lock,design,bench,coverage,mutants,gatesim`` on the same RTL) left the same three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Mutation
+     - Answer
+   * - 110, ``cabac_debin.sv``, SAO merge flag
+     - the case match of ``ACT_RECORD`` stuck at 1 in the logic of ``sao_merged``, so that cycles without a record action (``ACT_NONE``, ``ACT_BATCH``) take the record branch for that register
+     - Stays; no test has observed it. We made it by hand on a copy of the RTL under ``build/`` (the record branch's two writes of ``sao_merged``, the set at a SAO merge flag of 1 and the clear at a CTU record, also in cycles without a record action): the 28 unit runs and the workload run pass on that copy, and sign-off's mutant check runs the twelve top-level runs. By reading, the set in a cycle before the flag's record is taken is repeated when it is taken, and nothing reads ``sao_merged`` in between; the clear at a waiting CTU record comes after the previous CTU's SAO word has left. Whether a stale record left at an abort could make it visible was not examined.
+
 The first draw at RTL 191e9e8 (run ``signoff-mutants``) left nine survivors. Three of them (an initValue bit, a checkpoint payload bit and a chroma cbf select) are not in this draw, since the RTL and the bench changed.
 
 The reader of the mutant and equivalence checks once mapped an indexed part-select of the sequencer's partition scans (``luma_scan[2 * part_idx +: 2]`` inside a nested structure) to other bits than Verilator and the four-state simulator do, so the bench failed on the RTL as that reader sees it.

@@ -112,6 +112,9 @@ Each probe below is ``signoff run signoff/cabac_dec.toml --only rtl`` with its o
      - 9,998, none (empty ``points.txt``)
      - ``PASS  rtl          6 of 6 items passed, 1593 s``
 
+Run ``function-p5`` (``--only lock,design,bench,coverage,mutants,gatesim``, ``-D flow=`` at the build of ``rtl-probe-5``, working tree equal to 996e1b1) passed all six checks; the mutant check left survivors 104, 107 and 110 (``doc/verification.rst``).
+The whole run ``signoff-10`` at 24274e7 then gave ``SIGNOFF PASS`` (``runs/signoff_pass.rst``).
+
 CI rehearsal
 ------------
 

@@ -34,3 +34,5 @@ ci-rehearsal-9,rtl_check_points.rst,48b1abc,global_place,,,,,,,,
 rtl-probe-3,rtl_check_points.rst,7f14d55+,global_place,,,,,,,,
 rtl-probe-4,rtl_check_points.rst,7f14d55+,global_place,,,,,,,,
 rtl-probe-5,rtl_check_points.rst,996e1b1,global_place,,,,,,,,
+function-p5,rtl_check_points.rst,996e1b1,,,,,,,,,
+signoff-10,signoff_pass.rst,996e1b1,final,0.031,0.000,0.004,0,0,,65955,10.9
