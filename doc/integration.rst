@@ -388,5 +388,5 @@ Open items
 * The context table holds 186 entries, of which the parsed syntax uses 154. The other 32 are loaded at initialization and never read, and whether to parse their elements or shrink the table is still open (specification, Open questions).
 * Tiles, wavefronts and PCM are not parsed, so the host must not start such a substream.
 * The plan's path from the FIFO packer around the banks to the debinarizer is not built. The rate budget puts its gain at about 0.01 bins a cycle.
-* The release run compares with the record of ``signoff-10``; its verdict is in the README's Release 1.0 section once it has run.
+* Release 1.0 was made from 8688756: ``make signoff`` and the release run both gave ``SIGNOFF PASS`` (``runs/release_1_0.rst``).
 * The chip's halo and north routing channel have not been derived, and the 50 ps between the clock ports is for the chip to meet and check.
