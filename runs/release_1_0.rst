@@ -156,3 +156,8 @@ Earlier release clone
 ---------------------
 
 A release clone at 55b68be built the views of the freeze's layout (RTL 48b1abc) and passed their checks, but no release run was made there: the release bars compare with the record of a finished whole run, and no whole run of that RTL finished (``runs/rtl_check_points.rst``).
+
+CI rehearsal
+------------
+
+``.ci/run`` in a fresh clone at 5c25438 (the release record) with an empty HOME and ``CI_THREADS=14``, nothing else running: ``ci: 7 passed, 0 failed`` in 10 min 50 s (the function step 646 s; bin rate 1.12, FIFO read 3, replay 3).

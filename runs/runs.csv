@@ -38,3 +38,4 @@ function-p5,rtl_check_points.rst,996e1b1,,,,,,,,,
 signoff-10,signoff_pass.rst,996e1b1,final,0.031,0.000,0.004,0,0,,65955,10.9
 release-10-signoff,release_1_0.rst,996e1b1,final,0.031,0.000,0.004,0,0,,65955,10.9
 release-10,release_1_0.rst,996e1b1,final,0.031,0.000,0.004,0,0,,65955,10.9
+ci-rehearsal-10,release_1_0.rst,996e1b1,global_place,,,,,,,,
