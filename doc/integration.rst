@@ -9,7 +9,7 @@ Inside are nine SRAM macros (eight for the bin FIFO and one line buffer) and the
 
 The block is signed off: run ``signoff-10``, the whole sign-off from a clean clone at commit 24274e7 (RTL 996e1b1 on the outline of the RTL freeze at 48b1abc), gave ``SIGNOFF PASS`` (``runs/signoff_pass.rst``). The open items are listed at the end of this page.
 Every figure below names the run that gave it.
-Figures named ``signoff-10 layout`` come from the flow's own stage reports on the final layout of that run (the same DEF, byte for byte, built for ``rtl-probe-5``), not from the sign-off command.
+Figures named ``signoff-10 layout`` come from the flow's own stage reports on the final layout of that run (the same DEF, byte for byte, as the one built for ``rtl-probe-5`` and the one of the release clone of Release 1.0), not from the sign-off command.
 Figures of ``freeze-1`` come from the first layout of the freeze at 48b1abc, before the three RTL changes after it, and are marked where they are the only figure we have.
 
 Outline
