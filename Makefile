@@ -47,11 +47,12 @@ $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	$(call RUN_STAGE,floorplan)
 
-# Outline at RTL freeze: the floorplan derives the core from the synthesis and writes
-# flow/outline.tcl, which is committed with the freeze
+# Outline: the floorplan derives the core from the synthesis of the committed RTL and writes
+# flow/outline.tcl, which is committed with it and names the last commit of rtl/
 .PHONY: outline
 outline: $(BUILD)/synth/$(TOP).v
-	export FLOW_OUTLINE_COMMIT=$(shell git rev-parse --short HEAD); $(call RUN_STAGE,floorplan)
+	@git diff --quiet HEAD -- rtl || { echo "outline: rtl/ differs from the last commit"; exit 1; }
+	export FLOW_OUTLINE_COMMIT=$(shell git log -1 --format=%h -- rtl); $(call RUN_STAGE,floorplan)
 	cat flow/outline.tcl
 
 # Power grid
@@ -62,7 +63,7 @@ $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
 
 # Global placement with the scan chains stitched
 $(BUILD)/global_place/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
-	@$(STAMP) $@ flow/config.tcl flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl \
+	@$(STAMP) $@ flow/config.tcl flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
 		constraints/$(TOP)_func.sdc $(BUILD)/pdn/$(TOP).odb
 $(BUILD)/global_place/$(TOP).def: $(BUILD)/global_place/inputs.sha
 	$(call RUN_STAGE,global_place)

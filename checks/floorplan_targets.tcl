@@ -46,9 +46,11 @@ set figures {}
 foreach line [lines $build/floorplan/outline.txt] {
     dict set figures {*}$line
 }
-set width [um [$core dx]]
-set height [um [$core dy]]
-check {abs($width / $height - 1.5) < 0.02} "core [format %.2f $width] x [format %.2f $height] um, ratio [format %.3f [expr {$width / $height}]]"
+set die [$block getDieArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+check {abs($width - $aspect * $height) <= 0.108 + 1e-6 && $width > $height} \
+    "die [format %.3f $width] x [format %.3f $height] um, ratio [format %.4f [expr {$width / $height}]], long side north"
 set floorplan_utilization [dict get $figures synthesis_utilization_pct]
 check {abs($floorplan_utilization - 52.0) <= 1.5} "utilization at the floorplan $floorplan_utilization% of the core"
 
