@@ -2,6 +2,7 @@
 
 # Floorplan
 set utilization 0.52
+# Die width to height
 set aspect 1.5
 set core_margin 1.08
 set tap_distance 25
@@ -17,6 +18,26 @@ set engine_density 0.6
 # without a scan twin, scan flops or clock gates of its own.
 set dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*}
 set placement_density 0.6
+
+# Spares, made after global placement
+# Islands: name, the unit's instances, islands across the unit from west to east
+set spare_islands {
+    engine_loop     u_engine.u_loop.*     1
+    engine_contexts u_engine.u_contexts.* 1
+    debin_lanes     u_debin.u_group.*     2
+    syntax_packer   u_syn_out.*           1
+    coef_packer     u_coef_out.*          2
+    register_port   u_cfg.*               1
+    fifo_control    u_fifo.*              1
+    aligner         u_aligner.*           1
+}
+# Each island's mix, derived in the specification's spare-cell section
+set spare_mix {
+    SDFHx1 4 XOR2x2 16 NAND2x1 10 NOR2x1 10 AOI21x1 4 OAI21x1 4 AO22x1 4 INVx2 12 BUFx2 4 BUFx4 2
+}
+set spare_tie_fanout 8
+set spare_island_width 8.0
+set spare_slvt_share 0.05
 
 # Scan
 # Synchronizer first stages see rst_n unclocked and stay off the chains.

@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
 
 source [file dirname [info script]]/scan_stitch.tcl
+source [file dirname [info script]]/spares.tcl
 
 # Once the chains are stitched every endpoint must be timed, so an endpoint that the
 # constraints miss stops the flow here.
