@@ -19,6 +19,15 @@ set engine_density 0.6
 set dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*}
 set placement_density 0.6
 
+# Timing repair, in ps
+# Hold at sign-off must keep hold_target at every corner, for the chip's flat timing
+# (derived in the specification's timing section). Repair before routing aims higher,
+# for the wires still to come, and the ECO on the extracted layout at hold_eco_margin.
+set setup_margin 10
+set hold_target 6
+set hold_repair_margin 12
+set hold_eco_margin 9
+
 # Spares, made after global placement
 # Islands: name, the unit's instances, islands across the unit from west to east
 set spare_islands {

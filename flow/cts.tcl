@@ -123,9 +123,8 @@ balance_clocks core_clk cfg_clk ss
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0
-# Hold inside a block reads a few ps worse once it is timed flat at the top.
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
     fail "cts: illegal placement after repair: $message"

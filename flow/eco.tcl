@@ -18,14 +18,16 @@ proc extract {} {
     read_spef $out/extracted.spef
 }
 
-# Ends that miss, by their pins, with the slack of each
-proc failing_ends {delay} {
+# Ends below a slack limit, by their pins, with the slack of each
+proc failing_ends {delay {limit 0}} {
     with_output_to_variable text {
-        report_checks -path_delay $delay -group_path_count 100000 -format end -digits 1
+        report_checks -path_delay $delay -slack_max $limit -group_path_count 100000 -format end -digits 1
     }
     set ends {}
-    foreach {match pin slack} [regexp -all -inline -line {^(\S+) .*\s(-[0-9.]+) \(VIOLATED\)} $text] {
-        dict set ends $pin $slack
+    foreach {match pin slack} [regexp -all -inline -line {^(\S+) .*\s(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $text] {
+        if {$slack < $limit} {
+            dict set ends $pin $slack
+        }
     }
     return $ends
 }
@@ -47,8 +49,8 @@ proc snapshot {} {
 
 extract
 set setup_before [failing_ends max]
-set hold_before [failing_ends min]
-puts "eco: [dict size $setup_before] setup and [dict size $hold_before] hold ends miss before the ECO"
+set hold_before [failing_ends min $hold_eco_margin]
+puts "eco: [dict size $setup_before] setup ends miss and [dict size $hold_before] hold ends lie under $hold_eco_margin ps before the ECO"
 if {![dict size $setup_before] && ![dict size $hold_before]} {
     puts "eco: nothing to repair"
     file delete $out/extracted.spef
@@ -59,21 +61,19 @@ if {![dict size $setup_before] && ![dict size $hold_before]} {
 # Repair
 # Setup is repaired only on clocks that miss by less than a tenth of their period: a
 # larger miss is the logic's, and repairing it here would rebuild most of the layout.
-# Hold is repaired only where it misses. With a margin of 0 the repair also pads ends
-# that meet hold narrowly (337 buffers for a 2-cell setup fix, whose 1,230 nets the
-# router could not close), so the margin stands just under 0.
+# Hold is repaired up to hold_eco_margin, which pads only the ends below it.
 set before [snapshot]
 global_route -start_incremental
 if {[dict size $setup_before]} {
     repair_timing -setup -setup_margin 0 -within_reach
 }
-if {[dict size [failing_ends min]]} {
-    repair_timing -hold -hold_margin -0.01
+if {[dict size [failing_ends min $hold_eco_margin]]} {
+    repair_timing -hold -hold_margin $hold_eco_margin
 }
 
-# What hold repair leaves (RSZ-0064) gets one buffer in front of each failing pin.
+# What hold repair leaves under the target (RSZ-0064) gets one buffer in front of each pin.
 set index 0
-dict for {pin slack} [failing_ends min] {
+dict for {pin slack} [failing_ends min $hold_target] {
     if {[string first / $pin] < 0} continue
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
         -buffer_name eco_hold_$index -net_name eco_hold_$index
@@ -142,6 +142,7 @@ puts $channel "setup_ends_before [dict size $setup_before]"
 puts $channel "hold_ends_before [dict size $hold_before]"
 puts $channel "setup_ends_after [dict size [failing_ends max]]"
 puts $channel "hold_ends_after [dict size [failing_ends min]]"
+puts $channel "hold_ends_under_target_after [dict size [failing_ends min $hold_target]]"
 puts $channel "nets_rerouted $destroyed"
 puts $channel "router_violations $markers"
 close $channel

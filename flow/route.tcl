@@ -37,8 +37,8 @@ report_wns -digits 1
 report_wns -min -digits 1
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
     fail "route: illegal placement after repair: $message"
