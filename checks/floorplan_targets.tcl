@@ -1,7 +1,8 @@
 # Placed design and flow settings against the floorplan and scan targets
 #
 # Each finding prints a FAIL line and the script exits 1. To see it fail, point
-# TARGET_DEF at a copy of the DEF with two north pins swapped.
+# TARGET_DEF at a copy of the DEF with two north pins swapped. make flow-check-faults
+# runs it on copies with a scan link cut and with two flops of a chain swapped.
 
 source [file join [file dirname [info script]] .. flow config.tcl]
 source [file join [file dirname [info script]] pin_order.tcl]
@@ -26,6 +27,17 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach lef [lines $build/tech/macro_lefs.txt] {
     read_lef $lef
 }
+
+# Cell functions for tracing the scan links
+set nldm $platform/lib/NLDM
+foreach flavor {LVT SLVT} {
+    read_liberty $nldm/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
+    read_liberty $nldm/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
+    read_liberty $nldm/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+}
+
 read_def $def
 
 set block [ord::get_db_block]
@@ -158,6 +170,54 @@ proc driver_of {net} {
     }
     return NULL
 }
+
+# Inversion of a single-input cell from its library function: 0 for a buffer or delay
+# cell, 1 for an inverter, empty for every other cell
+set inversions {}
+proc inversion {inst} {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $::inversions $name]} {
+        set cell [sta::find_liberty_cell $name]
+        set value ""
+        if {$cell ne "NULL" && [$cell is_buffer]} {
+            set value 0
+        } elseif {$cell ne "NULL" && [$cell is_inverter]} {
+            set value 1
+        }
+        dict set ::inversions $name $value
+    }
+    return [dict get $::inversions $name]
+}
+
+proc input_net {inst} {
+    set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    return [[lindex $inputs 0] getNet]
+}
+
+# The net that reaches a pin back through buffers and inverters, with the number of
+# inversions on the way modulo 2. A loop of such cells gives no source.
+proc source_of {net} {
+    set parity 0
+    set seen {}
+    while {$net ne "NULL"} {
+        if {[dict exists $seen $net]} {
+            return {NULL 1}
+        }
+        dict set seen $net 1
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set flip [inversion [$driver getInst]]
+        if {$flip eq ""} {
+            break
+        }
+        set net [input_net [$driver getInst]]
+        set parity [expr {$parity ^ $flip}]
+    }
+    return [list $net $parity]
+}
+
 proc clock_port {net} {
     while {$net ne "NULL"} {
         set bterms [$net getBTerms]
@@ -169,37 +229,32 @@ proc clock_port {net} {
             return ""
         }
         set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
             set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set net [[$inst findITerm A] getNet]
+        } elseif {[inversion $inst] ne ""} {
+            set net [input_net $inst]
         } else {
             return ""
         }
     }
     return ""
 }
-# The net that reaches a pin, back through buffers and inverters that repair put in
-proc source_net {net} {
-    while {$net ne "NULL"} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            return $net
-        }
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            return $net
-        }
-        set net [[$inst findITerm A] getNet]
+
+# How many SI pins each net feeds
+set fed {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm SI]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        dict incr fed [lindex [source_of [$pin getNet]] 0]
     }
-    return $net
 }
 
+# A link holds when the SI pin is fed from the flop before it, uninverted, and that flop
+# feeds no other SI pin
 set on_chain {}
 dict for {chain members} $chains {
     set expected [lindex $chain_clocks $chain]
-    set previous [source_net [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set broken 0
     set mixed 0
     set synchronizers 0
@@ -217,29 +272,41 @@ dict for {chain members} $chains {
         if {[string match $sync_first_stage $name]} {
             incr synchronizers
         }
-        if {[source_net [[$inst findITerm SI] getNet]] ne $previous} {
+        set source NULL
+        set parity 1
+        set pin [$inst findITerm SI]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            lassign [source_of [$pin getNet]] source parity
+        }
+        if {$source eq "NULL" || $source ne $previous || $parity || [dict get $fed $source] != 1} {
             incr broken
         }
-        set previous [source_net [[$inst findITerm QN] getNet]]
+        set previous [[$inst findITerm QN] getNet]
     }
-    set out [source_net [[$block findBTerm "scan_out\[$chain\]"] getNet]]
-    check {$out eq $previous} "chain $chain ends on scan_out\[$chain\]"
+    lassign [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]] source parity
+    check {$source eq $previous && $previous ne "NULL" && !$parity && ![dict exists $fed $previous]} \
+        "chain $chain ends on scan_out\[$chain\]"
     check {$broken == 0} "chain $chain: [llength $members] flops linked in order ($broken breaks)"
     check {$mixed == 0} "chain $chain: every flop on $expected ($mixed others)"
     check {$synchronizers == 0} "chain $chain: no synchronizer first stage"
 }
 set left_over 0
+set spares 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && ![dict exists $on_chain [$inst getName]]} {
+    set name [$inst getName]
+    # Spare flops (spare_*) are kept off the chains on purpose, with D, SE and SI tied
+    if {[string match SDFH* $master] && [string match spare_* $name]} {
+        incr spares
+    } elseif {[string match SDFH* $master] && ![dict exists $on_chain $name]} {
         incr left_over
     }
     if {[string match DFF* $master]} {
-        lappend plain_flops [$inst getName]
+        lappend plain_flops $name
     }
 }
-check {$left_over == 0} "every scan flop on a chain ($left_over left over)"
+check {$left_over == 0} "every scan flop on a chain ($left_over left over, $spares spares excluded)"
 set stray [lmap name $plain_flops { expr {[string match $sync_first_stage $name] ? [continue] : $name} }]
 check {![llength $stray] && [llength $plain_flops]} \
     "only the [llength $plain_flops] synchronizer first stages stay plain flops ([llength $stray] others)"
