@@ -17,7 +17,7 @@ MACRO_VIEWS := $(wildcard $(PLATFORM)/lef/fakeram*.lef $(PLATFORM)/lib/NLDM/fake
 
 include tools/tools.mk
 
-.PHONY: all tech synth floorplan pdn global_place place picture flow-check equivalence ci FORCE
+.PHONY: all tech synth floorplan pdn global_place place picture flow-check flow-check-faults equivalence ci FORCE
 all: place
 
 tech: $(BUILD)/tech/macros.txt
@@ -91,7 +91,27 @@ CHECK_STAGE ?= global_place
 flow-check: $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 	@mkdir -p $(BUILD)/checks
 	python3 checks/no_withdrawn_macro.py $(BUILD)/tech/macros.txt $(BUILD)/synth/$(TOP).v $(BUILD)/$(CHECK_STAGE)/$(TOP).def
-	@$(RUN_TARGET_CHECK)
+	@$(call RUN_TARGET_CHECK,$(BUILD)/$(CHECK_STAGE)/$(TOP).def) > $(BUILD)/checks/targets.log 2>&1; status=$$?; \
+		grep -E '^(ok|FAIL)' $(BUILD)/checks/targets.log; exit $$status
+
+# The target check once on each of two bad copies of the checked DEF, one with a scan
+# link cut and one with two flops of a chain swapped. This passes when both are caught.
+# The DEF is taken as it stands and no stage is rebuilt, so it must exist already.
+CHECK_DEF = $(BUILD)/$(CHECK_STAGE)/$(TOP).def
+CHECK_FAULTS = $(BUILD)/checks/faults
+flow-check-faults:
+	@test -f $(CHECK_DEF) || { echo "flow-check-faults: $(CHECK_DEF) is missing"; exit 1; }
+	@mkdir -p $(CHECK_FAULTS)
+	@python3 checks/scan_fault.py cut $(CHECK_DEF) $(BUILD)/global_place/scan_chains.tsv 1 1000 $(CHECK_FAULTS)/scan_cut.def
+	@python3 checks/scan_fault.py swap $(CHECK_DEF) $(BUILD)/global_place/scan_chains.tsv 2 1500 2500 $(CHECK_FAULTS)/scan_swap.def
+	@missed=; \
+	run() { name=$$1; expected=$$2; shift 2; \
+		if "$$@" > $(CHECK_FAULTS)/$$name.log 2>&1; then echo "MISSED $$name: the check passed"; missed="$$missed $$name"; \
+		elif ! grep -qE "$$expected" $(CHECK_FAULTS)/$$name.log; then echo "MISSED $$name: failed without $$expected"; missed="$$missed $$name"; \
+		else echo "caught $$name: $$(grep -m1 -E "$$expected" $(CHECK_FAULTS)/$$name.log)"; fi; }; \
+	run scan_cut "^FAIL chain 1: [0-9]+ flops linked in order \(1 breaks\)" $(call RUN_TARGET_CHECK,$(CHECK_FAULTS)/scan_cut.def); \
+	run scan_swap "^FAIL chain 2: [0-9]+ flops linked in order \(2 breaks\)" $(call RUN_TARGET_CHECK,$(CHECK_FAULTS)/scan_swap.def); \
+	[ -z "$$missed" ]
 
 equivalence: $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 	@$(RUN_EQCHECK)
