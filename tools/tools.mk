@@ -27,9 +27,9 @@ RUN_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW
 	|| { tail -20 $(BUILD)/picture.log; exit 1; }; \
 	if command -v convert > /dev/null; then convert $(PICTURE) -colors 8 $(PICTURE); fi
 
-# Flow checks on the placed DEF: openroad reads it with the kit's LEFs
-RUN_TARGET_CHECK = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_STAGE=$(CHECK_STAGE) $(OPENROAD) -exit -no_splash checks/floorplan_targets.tcl \
-	> $(BUILD)/checks/targets.log 2>&1; status=$$?; grep -E '^(ok|FAIL)' $(BUILD)/checks/targets.log; exit $$status
+# Flow checks on a placed DEF, $(1): openroad reads it with the kit's LEFs and libraries
+RUN_TARGET_CHECK = env FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_STAGE=$(CHECK_STAGE) TARGET_DEF=$(1) \
+	$(OPENROAD) -exit -no_splash checks/floorplan_targets.tcl
 
 # Placement figures of one mode, in its own session so that each mode's SDC is read alone
 RUN_REPORT = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_MODE=$(1) \
