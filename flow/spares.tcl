@@ -126,9 +126,9 @@ foreach island $islands {
         }
         for {set index 0} {$index < $count} {incr index} {
             if {$made % $spare_tie_fanout == 0} {
-                set tie_name spare_${name}_tie_[expr {$made / $spare_tie_fanout}]
-                set tie [odb::dbInst_create $block $tie_master $tie_name]
-                set tie_net [odb::dbNet_create $block $tie_name]
+                set tie_index [expr {$made / $spare_tie_fanout}]
+                set tie [odb::dbInst_create $block $tie_master spare_${name}_tie_$tie_index]
+                set tie_net [odb::dbNet_create $block spare_${name}_low_$tie_index]
                 [$tie findITerm L] connect $tie_net
                 $tie setLocation $at_x $at_y
                 $tie setPlacementStatus PLACED
