@@ -53,3 +53,21 @@ reason = "every AXI4-Lite response is OKAY, as the interface specifies"
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb"]
 reason = "registers sit at word addresses, no register field reaches bits 30 and 31, and WSTRB is ignored, as the interface specifies"
+
+# The chip times the block flat, where hold inside a block reads up to 6 ps worse than alone
+# (specification, Timing budget), so every corner and mode keeps that margin here.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+# Setup at SS keeps at least the margin of Release 1.0 (run signoff-10).
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0308
+
+# The die is 1.5 to 1 within two sites (0.108 um) of its width.
+[[goal]]
+figure = "die_ratio_offset_um"
+value = "die_width_um - 1.5 * die_height_um"
+min = -0.108
+max = 0.108
