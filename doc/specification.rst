@@ -560,6 +560,13 @@ AXI4-Lite signals have 1.1 ns in and out against the 2.5 ns ``cfg_clk``.
 The regular-bin loop (context state, rLPS, range and offset update, renormalization, the state write-back and the next context's selection) closes in one 1.25 ns cycle at SS (0.63 V, 100 C) with 5% OCV.
 Synthesis maps to LVT, and SLVT stands on the loop and a few other critical paths, up to 32% of the cells.
 
+The chip times the block flat, with its own tree above the block's clock ports.
+On this kit, hold inside a block has been found 4 to 6 ps worse in flat timing than in the block alone (the sign-off command's notes on closing, section "asap7, at 20,000 cells and more"), so the block keeps a hold margin of 6 ps at sign-off, at every corner and in both modes.
+The flow repairs hold to 12 ps before routing, because the wires are only estimated there, and the ECO on the extracted layout pads every end below 9 ps.
+The 3 ps above the target cover the difference between the flow's extraction and sign-off's, 0.7 ps at FF in Release 1.0, and the slack that the ECO's own rerouting moves.
+Setup is repaired with 10 ps to spare, so that SS keeps at least the +30.8 ps of Release 1.0.
+Both bars are goals of the sign-off configuration.
+
 Sizing
 ------
 
@@ -595,16 +602,54 @@ The planned size is corrected to what the 4-lane build measures: about 54,000 ce
 Floorplan
 ---------
 
-The outline is a rectangle of 1.5 to 1 with its long side north, sized for 52% utilization (cells, taps and macros over the core) at the synthesis of the RTL freeze, and is fixed there.
+The die is a rectangle of 1.5 to 1 with its long side north, and its core is sized for 52% utilization (cells, taps and macros over the core) at the synthesis of the current RTL.
 The north edge carries the 454 data pins of the neighbour's channel, west to east: ``bs_data[0]`` to ``bs_data[127]``, ``bs_valid``, ``bs_ready``, ``syn_data[0]`` to ``syn_data[63]``, ``syn_valid``, ``syn_ready``, ``coef_data[0]`` to ``coef_data[255]``, ``coef_valid``, ``coef_ready``.
 The south edge carries the AXI4-Lite port at the west end, the clocks and the reset in the middle and the scan ports at the east end.
+
+The chip sees the die, so the ratio holds for the die, margins included.
+With a core of width w and height h and a margin m of 1.08 um on every side, the die is 1.5 to 1 when w + 2m = 1.5 (h + 2m), and the core holds the area A when w h = A.
+``make outline`` solves the two for h, rounds h to whole pairs of rows (0.54 um, so that both core edges sit on the same rail), takes w from the ratio and rounds it to pairs of sites (0.108 um), and writes the result to ``flow/outline.tcl`` with the last commit of ``rtl/``.
+The floorplan stops if the die is more than two sites off the ratio or the core is off the grid.
+For RTL commit 996e1b1 (54,084 cells from synthesis) it gives:
+
+.. list-table:: Outline derivation at RTL commit 996e1b1
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard-cell area from synthesis
+     - 7,355.9 um2
+   * - taps, estimated at 0.9% of the cells
+     - 66.2 um2
+   * - macros (eight ``fakeram_256x64`` and one ``fakeram7_128x64``)
+     - 5,979.1 um2
+   * - core area A at 52%
+     - 25,771.5 um2
+   * - exact core height
+     - 130.717 um
+   * - core height, 242 row pairs
+     - 130.680 um
+   * - core width, 1,825 site pairs
+     - 197.100 um
+   * - die
+     - 199.260 um by 132.840 um, 26,469.7 um2, ratio 1.5000
+   * - utilization with the taps as placed (89.9 um2)
+     - 52.12%
+   * - with the scan flops swapped in
+     - 54.92%
+   * - with the spare cells (88.2 um2)
+     - 52.46%
+
+The core itself is 1.508 to 1.
+The north edge has 197.1 um for its 454 pins, one every 0.434 um (about nine M5 tracks), and the macro row needs at least 4 (2 x 16.72 + 14) um plus three back-to-back gaps, about 190 um, which leaves each bank channel 15.76 um wide.
+Release 1.0 had the ratio on the core (196.344 um by 131.220 um) and a die of 1.488 to 1.
 
 Under the north edge lies a strip of port registers: the aligner's input registers at the west end, the syntax packer next and the coefficient packer over the east half.
 The engine stands below the aligner, west of the centre, in its own placement region with the context table, and the line buffer macro stands at the west edge facing it.
 The debinarizer and its lanes stand below the coefficient packer.
 
-The engine's placement region starts beside the line buffer's halo and fills the height between the FIFO row (with eight rows to spare) and the north strip, 63.3 um at the freeze.
-Its width gives the engine's cells, as they stand after the scan swap, a density of 0.6 (110.8 um, 4,210 um2 of cells in 7,016 um2).
+The engine's placement region starts beside the line buffer's halo and fills the height between the FIFO row (with eight rows to spare) and the north strip, 62.8 um on the current outline (63.3 um at the freeze).
+Its width gives the engine's cells, as they stand after the scan swap, a density of 0.6 (113.3 um, 4,265 um2 of cells in 7,109 um2 on the current outline).
 The density is chosen for the region's fill after routing: the engine's own cells barely grow after the scan swap, while the placer puts clock-tree, hold and repair buffers and taps among them, measured at about 7 to 10 points of the region's area (run ``freeze-1``: 59.9% own cells and 67.2% in all after the ECO).
 At 0.6 the region therefore ends near 70% full, which leaves the router and the last repairs room.
 Before the freeze the region had the same density but stopped at the middle of the core, so it held the engine at 0.76 and was 94% full after the ECO (run ``region-cap``), and one context-table leaf buffer was placed 30 um from its registers.
@@ -614,6 +659,117 @@ The eight FIFO macros stand in one row above the south strip, bank 0 at the west
 Signals route on M1 to M7 and the supply on M8 and M9, whose M9 straps are the block's supply pins.
 Static IR drop is held to 3% of each rail with 1.5 mW added for each FIFO macro and 0.8 mW for the line buffer.
 The block is the chip's only level below the chip grid, so the drop above its M9 pins belongs to the chip's own budget.
+
+Spare cells
+-----------
+
+A change after tape-out should need new metal masks only, so the layout carries spare cells in islands beside the units that such a change is most likely to touch.
+Each island is made after global placement at the median of its unit's placed cells, laid out 8 um wide, and legalized with the rest of the block in detailed placement.
+A unit that spans much of the block width gets two islands, one at the median of each half of its cells from west to east.
+An island whose place lies inside the engine's region joins the region, since the legalizer keeps every other cell out of it.
+
+.. list-table:: Spare-cell islands
+   :header-rows: 1
+
+   * - Island
+     - Unit (instances)
+     - Clock of the flops
+     - Flavour
+   * - ``engine_loop``
+     - range and offset loop (``u_engine.u_loop``)
+     - ``core_clk``
+     - SLVT
+   * - ``engine_contexts``
+     - context table (``u_engine.u_contexts``)
+     - ``core_clk``
+     - LVT
+   * - ``debin_lanes_0``, ``debin_lanes_1``
+     - debinarizer lanes (``u_debin.u_group``)
+     - ``core_clk``
+     - SLVT
+   * - ``syntax_packer``
+     - syntax output packer (``u_syn_out``)
+     - ``core_clk``
+     - LVT
+   * - ``coef_packer_0``, ``coef_packer_1``
+     - coefficient output packer (``u_coef_out``)
+     - ``core_clk``
+     - LVT
+   * - ``register_port``
+     - AXI4-Lite port and register file (``u_cfg``)
+     - ``cfg_clk``
+     - LVT
+   * - ``fifo_control``
+     - bin FIFO, its packer and bank muxes (``u_fifo``)
+     - ``core_clk``
+     - LVT
+   * - ``aligner``
+     - aligner and its input registers (``u_aligner``)
+     - ``core_clk``
+     - LVT
+
+Every island holds the same mix, sized so that either of two typical late changes fits in one island by metal alone:
+
+* A status flag: a flop, its set and clear logic and a bit of the register read mux. With the flop's inverted output, the next state is one AOI21 (set, and the flag with clear low) and three inverters, the read-mux bit is one AO22 of the flag and the word below it with the address select, and the select needs two NAND2 of the address decode. Four flags take 4 flops, 4 AOI21, 12 INV, 4 AO22 and 8 NAND2.
+* A registered 16-bit equality compare: 16 XOR2, a reduction tree of 8 NOR2, 4 NAND2, 2 NOR2 and 1 NAND2, one inverter and one flop.
+
+The kit has no two-input multiplexer cell, so a mux bit is an AO22 with the select and its inverse.
+The mix is the larger of the two needs, with OAI21 for the clear-first form of a flag and for other AND-OR logic, and six buffers to re-drive a net that the change loads or lengthens:
+
+.. list-table:: Mix of each island
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``SDFHx1`` (scan flop)
+     - 4
+     - 1.458
+   * - ``XOR2x2``
+     - 16
+     - 2.566
+   * - ``NAND2x1``
+     - 10
+     - 0.875
+   * - ``NOR2x1``
+     - 10
+     - 0.875
+   * - ``AOI21x1``
+     - 4
+     - 0.467
+   * - ``OAI21x1``
+     - 4
+     - 0.467
+   * - ``AO22x1``
+     - 4
+     - 0.525
+   * - ``INVx2``
+     - 12
+     - 0.700
+   * - ``BUFx2``, ``BUFx4``
+     - 4, 2
+     - 0.496
+   * - ``TIELOx1``, one for every 8 cells
+     - 9
+     - 0.394
+   * - island
+     - 79
+     - 8.82
+
+Ten islands hold 790 cells and 88.2 um2, 1.2% of the 7,355.9 um2 of standard cells from synthesis, within the usual 1% to 2%.
+The starting utilization of 52.12% counts the function's cells, taps and macros, and is 52.46% with the spares.
+
+The flavour follows the unit's timing: an island is SLVT where synthesis made at least 5% of the unit's cells SLVT, because its paths then run close to the clock (the loop has 5.9% and the lanes 20.3%, the other units at most 3.4%).
+A metal change can't change a cell's threshold, so the flavour is fixed here.
+
+Every input of a spare is tied low through a ``TIELOx1`` and every output is left open.
+Gates and tie cells are ``dont_touch``, so that repair leaves them alone.
+The flops stay free, because the tree builder must reach their clock pins: each is clocked, ungated, from the clock port that most of its unit's registers use (``cfg_clk`` for the register port, ``core_clk`` elsewhere).
+A change that takes a spare flop then needs no clock wiring, and the flop's clock arrives with the tree's balance.
+The spare flops are on no scan chain, so the chains, their lengths and the scan flush stay those of the function, and a change that takes a flop does not have to break a chain.
+A flop taken by a change is not scan-tested unless the change also links it into a chain, which is possible by metal because its scan input and enable are only tied.
+The forty clocked spare flops add their clock pins' load to the tree, and nothing switches behind them.
+Instances are named ``spare_<island>_<cell>_<n>`` and the tie nets ``spare_<island>_low_<n>``, so that a query finds them.
 
 RTL freeze
 ----------
