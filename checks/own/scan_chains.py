@@ -176,7 +176,10 @@ def main():
         lines.append(f"{chain}\t{expected_clock}\t{len(expected)}\t{len(members)}\t{inverters}\t{invert}")
         arguments += [f"+length{chain}={len(expected)}", f"+invert{chain}={invert}"]
 
-    left_over = sorted(scan_flops - on_any_chain)
+    # Spare flops are left off the chains on purpose; a change that takes one links it in
+    spares = {name for name in scan_flops - on_any_chain if name.startswith("spare_")}
+    left_over = sorted(scan_flops - on_any_chain - spares)
+    print(f"scan: {len(spares)} spare flops off the chains")
     if left_over:
         findings.append(f"{len(left_over)} scan flops on no traced chain, first {left_over[0]}")
 
