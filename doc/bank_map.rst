@@ -13,13 +13,13 @@ The location is the lower left corner of the placed macro in um from the die ori
 Bank  Bits       Macro instance                             Location (um)    Orientation
 ====  =========  =========================================  ===============  ===========
 0     63 to 0    ``u_fifo.g_bank[0].u_ram_lo.u_macro``      1.080, 10.800    FN
-0     127 to 64  ``u_fifo.g_bank[0].u_ram_hi.u_macro``      33.372, 10.800   N
-1     63 to 0    ``u_fifo.g_bank[1].u_ram_lo.u_macro``      50.166, 10.800   FN
-1     127 to 64  ``u_fifo.g_bank[1].u_ram_hi.u_macro``      82.458, 10.800   N
-2     63 to 0    ``u_fifo.g_bank[2].u_ram_lo.u_macro``      99.252, 10.800   FN
-2     127 to 64  ``u_fifo.g_bank[2].u_ram_hi.u_macro``      131.544, 10.800  N
-3     63 to 0    ``u_fifo.g_bank[3].u_ram_lo.u_macro``      148.338, 10.800  FN
-3     127 to 64  ``u_fifo.g_bank[3].u_ram_hi.u_macro``      180.684, 10.800  N
+0     127 to 64  ``u_fifo.g_bank[0].u_ram_hi.u_macro``      33.534, 10.800   N
+1     63 to 0    ``u_fifo.g_bank[1].u_ram_lo.u_macro``      50.382, 10.800   FN
+1     127 to 64  ``u_fifo.g_bank[1].u_ram_hi.u_macro``      82.836, 10.800   N
+2     63 to 0    ``u_fifo.g_bank[2].u_ram_lo.u_macro``      99.630, 10.800   FN
+2     127 to 64  ``u_fifo.g_bank[2].u_ram_hi.u_macro``      132.084, 10.800  N
+3     63 to 0    ``u_fifo.g_bank[3].u_ram_lo.u_macro``      148.932, 10.800  FN
+3     127 to 64  ``u_fifo.g_bank[3].u_ram_hi.u_macro``      181.440, 10.800  N
 ====  =========  =========================================  ===============  ===========
 
 Each macro pin of the old bank maps to both new macros, except the data pins, which split by half:

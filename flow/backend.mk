@@ -139,7 +139,7 @@ view-faults: $(VIEW_FILES)
 	@sed -e 's/^\(  PIN\|  END\) bs_data\[0\]$$/\1 swapped/' -e 's/^\(  PIN\|  END\) bs_data\[1\]$$/\1 bs_data[0]/' \
 		-e 's/^\(  PIN\|  END\) swapped$$/\1 bs_data[1]/' $(VIEWS)/$(TOP).lef > $(FAULTS)/swapped.lef
 	@{ cat $(VIEWS)/$(TOP).lef; echo '# fakeram_256x128'; } > $(FAULTS)/withdrawn.lef
-	@sed 's/\(148.338, 10.800  \)FN$$/\1N/; s/\(180.684, 10.800  \)N$$/\1FN/' doc/bank_map.rst > $(FAULTS)/bank_map.rst
+	@sed 's/\(g_bank\[3\]\.u_ram_lo\.u_macro.*  \)FN$$/\1N/; s/\(g_bank\[3\]\.u_ram_hi\.u_macro.*  \)N$$/\1FN/' doc/bank_map.rst > $(FAULTS)/bank_map.rst
 	@missed=; \
 	run() { name=$$1; expected=$$2; shift 2; \
 		if "$$@" > $(FAULTS)/$$name.log 2>&1; then echo "MISSED $$name: the check passed"; missed="$$missed $$name"; \
