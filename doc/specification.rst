@@ -562,10 +562,14 @@ Synthesis maps to LVT, and SLVT stands on the loop and a few other critical path
 
 The chip times the block flat, with its own tree above the block's clock ports.
 On this kit, hold inside a block has been found 4 to 6 ps worse in flat timing than in the block alone (the sign-off command's notes on closing, section "asap7, at 20,000 cells and more"), so the block keeps a hold margin of 6 ps at sign-off, at every corner and in both modes.
-The flow repairs hold to 12 ps before routing, because the wires are only estimated there, and the ECO on the extracted layout pads every end below 9 ps.
-The 3 ps above the target cover the difference between the flow's extraction and sign-off's, 0.7 ps at FF in Release 1.0, and the slack that the ECO's own rerouting moves.
+The flow repairs hold to 12 ps before routing, because the wires are only estimated there, and the ECO on the extracted layout pads every end below 11 ps.
+Those 5 ps above the target cover two differences between the flow's timing and sign-off's: up to 3 ps from extraction and the ECO's own rerouting (0.7 ps at FF in Release 1.0), and 2.6 ps at the FIFO macros' data inputs, where sign-off derates the typical-only SRAM views by 10% and the flow does not (run ``hold-eco-9``: flow +9.0 ps, sign-off +6.4 ps at FF on the same layout).
 Setup is repaired with 10 ps to spare, so that SS keeps at least the +30.8 ps of Release 1.0.
 Both bars are goals of the sign-off configuration.
+
+Repair may also rebuild small cones of logic for setup, and sign-off's register-by-register RTL check is sensitive to the structure it leaves in the engine's sequencer.
+Three layouts of the same RTL left points of the sequencer state to the check's random runs, which take hours: with the hold ECO at 9 ps (run ``signoff-11``, one point) and with logic rebuilding turned off (runs ``rtl-probe-6`` and ``rtl-probe-7``, two bits of the CTU address).
+The layout of this release proves every point (runs/release_1_1.rst).
 
 Sizing
 ------

@@ -26,7 +26,7 @@ set placement_density 0.6
 set setup_margin 10
 set hold_target 6
 set hold_repair_margin 12
-set hold_eco_margin 9
+set hold_eco_margin 11
 
 # Spares, made after global placement
 # Islands: name, the unit's instances, islands across the unit from west to east
