@@ -7,45 +7,47 @@ That channel meets the block on its north edge: slice data comes in as 128-bit w
 The south edge carries the 32-bit AXI4-Lite register port, the two clocks, the reset and the scan ports.
 Inside are nine SRAM macros (eight for the bin FIFO and one line buffer) and the standard cells, with signals on M1 to M7 and the supply grid on M8 and M9.
 
-The block is signed off: run ``signoff-10``, the whole sign-off from a clean clone at commit 24274e7 (RTL 996e1b1 on the outline of the RTL freeze at 48b1abc), gave ``SIGNOFF PASS`` (``runs/signoff_pass.rst``). The open items are listed at the end of this page.
+This page describes Release 1.1, the RTL of Release 1.0 (commit 996e1b1) laid out again on a 1.5 to 1 die, with spare-cell islands for metal-only changes and a hold margin for the chip's flat timing.
+Run ``signoff-12``, the whole sign-off of that layout, gave ``SIGNOFF PASS`` (``runs/release_1_1.rst``). The open items are listed at the end of this page.
 Every figure below names the run that gave it.
-Figures named ``signoff-10 layout`` come from the flow's own stage reports on the final layout of that run (the same DEF, byte for byte, as the one built for ``rtl-probe-5`` and the one of the release clone of Release 1.0), not from the sign-off command.
-Figures of ``freeze-1`` come from the first layout of the freeze at 48b1abc, before the three RTL changes after it, and are marked where they are the only figure we have.
+Figures named ``signoff-12 layout`` come from the flow's own stage reports on the final layout of that run, not from the sign-off command.
+Figures of ``freeze-1`` come from the first layout of the freeze at 48b1abc and are marked where they are the only figure we have.
 
 Outline
 -------
 
-The outline is a 1.5 to 1 rectangle with its long side north, sized at RTL freeze for 52% utilization of the frozen synthesis.
-``make outline`` wrote the core size to ``flow/outline.tcl``, every later floorplan reads it from there, and the die adds a margin of 1.08 um on each side (``flow/config.tcl``).
-The limits allow a later freeze only to shrink the die.
+The die is a 1.5 to 1 rectangle with its long side north, and its core holds the synthesis of the current RTL at 52% utilization.
+``make outline`` derives the core from the synthesis so that the die, with a margin of 1.08 um on each side, has the ratio (specification, Floorplan), writes it to ``flow/outline.tcl``, and every floorplan reads it from there.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.1
+     - Release 1.0
      - Source
-     - Run
    * - Die
-     - 198.504 um by 133.380 um (26,476.5 um2)
-     - floorplan report
-     - ``signoff-10``
-   * - Core
-     - 196.344 um by 131.220 um, from (1.08, 1.08) um
-     - ``flow/outline.tcl``, floorplan report
-     - ``signoff-10``
+     - 199.260 um by 132.840 um (26,469.7 um2), ratio 1.5000
+     - 198.504 um by 133.380 um (26,476.5 um2), ratio 1.488
+     - floorplan report, sign-off
+   * - Core, from (1.08, 1.08) um
+     - 197.100 um by 130.680 um
+     - 196.344 um by 131.220 um
+     - ``flow/outline.tcl``
    * - Standard cell area at synthesis, SRAM macro area
      - 7,355.9 um2, 5,979.1 um2
+     - same
      - floorplan report
-     - ``signoff-10 layout``
-   * - Utilization at the floorplan, before and after the scan flops
-     - 52.11%, 54.91%
-     - floorplan report
-     - ``signoff-10 layout``
-   * - Cells after placement, after routing
+   * - Utilization at the floorplan, with the scan flops, with the spare cells
+     - 52.12%, 54.92%, 52.46%
+     - 52.11%, 54.91%, no spares
+     - floorplan and spare reports
+   * - Cells after placement (spares included), after routing
+     - 58,913, 69,739
      - 58,413, 65,955
-     - placement figures, sign-off
-     - ``signoff-10 layout``, ``signoff-10``
+     - flow DEF, sign-off
+
+The Release 1.1 figures are those of run ``signoff-12`` and the Release 1.0 figures those of ``signoff-10``.
 
 Placement and keep-out
 ----------------------
@@ -57,11 +59,26 @@ The block's pins lie on the kit's M5 tracks (0.012 um plus a multiple of 0.048 u
 The LEF abstract obstructs M1 to M9 over the whole die except a 1.08 um strip along the west and east edges, with openings only at the pins.
 Chip signals must therefore not cross the block on any routing layer up to M9, and the Pad layer above it is left open.
 We checked this by writing the abstract the way the views step does, from the final DEF of ``freeze-1``, outside the flow.
-The views of ``signoff-10`` were built by ``make views`` in its clone and passed their checks, among them the LEF's pins against the pin plan and the layout and its obstruction of M1 to M7 (``runs/signoff_pass.rst``).
+The views of ``signoff-12`` were built by ``make views`` and passed their checks, among them the LEF's pins against the pin plan and the layout and its obstruction of M1 to M7 (``runs/release_1_1.rst``).
 
 Apart from the pins, the block's cells, taps and supply shapes stay more than 1 um inside the die edge.
-No placement halo or north routing channel for the chip has been derived or checked, and the chip team sets both.
-Note that the chip's router has to reach every north pin on M5 at the pitch given below.
+
+Halo and north channel
+~~~~~~~~~~~~~~~~~~~~~~
+
+The north pins are M5 shapes, and M5 runs north to south, so a pin that meets its partner straight north needs no channel at all.
+Where the chip's router has to move the north nets sideways, each moved net needs a horizontal track of its own where it crosses another.
+The kit's horizontal layers above the cells are M4 (0.048 um pitch) and M6 (0.064 um pitch), which give 36.5 tracks for each micron of channel depth.
+In the worst case all 454 north nets cross one vertical line, which needs 454 tracks, so a channel 12.5 um deep (47 rows) lets the router fan the north pins out in any order.
+A channel for a partial fan-out, where at most k nets cross any line, needs k / 36.5 um.
+This counts tracks only. Vias, blockages and the chip's own wiring in the channel are not included, and no chip-level route has been tried.
+
+The south edge has 106 AXI pins at 0.72 um pitch and 12 other pins, so a full fan-out there needs 118 tracks, 3.3 um, by the same count.
+The east and west edges have no pins and need no channel.
+
+For the chip's cells, the block's abstract obstructs every routing layer up to M9 over the whole die, except a 1.08 um strip at the west and east edges, so a chip cell next to the block can reach its pins only from its own side.
+We therefore recommend a placement halo of 12.5 um on the north edge (the channel), 3.3 um on the south edge, and one row height (0.27 um) on the east and west edges so that the chip's rows end clear of the block's edge.
+The east and west figure is a choice, not derived from the kit's rules, which were not checked across the block's edge.
 
 Pins
 ----
@@ -71,7 +88,7 @@ On the north edge each bus runs LSB first from west to east, and its valid and r
 The AXI pins are in alphabetical order of their port names, each bus LSB first.
 Positions are pin centres measured from the die's west edge.
 
-.. list-table:: Pins of run ``signoff-10``, read from its pin-order file
+.. list-table:: Pins of run ``signoff-12``, read from its final DEF
    :header-rows: 1
 
    * - Pins, west to east
@@ -82,35 +99,35 @@ Positions are pin centres measured from the die's west edge.
    * - ``bs_data[0]`` to ``[127]``, ``bs_valid``, ``bs_ready``
      - north
      - 130
-     - 1.308, 57.084
+     - 1.308, 57.324
      - 0.432
    * - ``syn_data[0]`` to ``[63]``, ``syn_valid``, ``syn_ready``
      - north
      - 66
-     - 57.516, 85.644
+     - 57.756, 85.932
      - 0.432
    * - ``coef_data[0]`` to ``[255]``, ``coef_valid``, ``coef_ready``
      - north
      - 258
-     - 86.076, 197.196
+     - 86.412, 197.964
      - 0.432
    * - ``s_axi_araddr`` to ``s_axi_wvalid``
      - south
      - 106
-     - 1.452, 79.260
+     - 1.452, 79.548
      - 0.720 to 0.768
    * - ``core_clk``, ``cfg_clk``, ``rst_n``
      - south
      - 3
-     - 92.700, 99.276, 105.804
+     - 93.036, 99.612, 106.188
      -
    * - ``scan_en``, ``scan_in[0]`` to ``[3]``, ``scan_out[0]`` to ``[3]``
      - south
      - 9
-     - 160.332, 195.228
-     - 4.32 to 4.37
+     - 160.956, 195.996
+     - 4.37 to 4.42
 
-The north pitch is nine M5 tracks, with four steps of ten where the even spread rounds up.
+The north pitch is nine M5 tracks, with twenty steps of ten where the even spread rounds up.
 ``make views`` writes the pin order to ``build/flow/views/cabac_dec_pins.txt``, one line a pin with its edge, position in um, layer and port, the north edge first and each edge from west to east (for example ``north 1.308 M5 bs_data[0]``).
 That file, not this table, is the reference for the chip's channel.
 
@@ -120,7 +137,7 @@ Supply and IR drop
 The block's supply pins are its M9 straps, which run north to south over the whole core height.
 Below them the grid has M8 straps, a mesh on M5 to M7 and the kit's rails on M1 and M2.
 
-.. list-table:: Supply straps of run ``freeze-1`` (``signoff-10`` has the same 17 and 18 straps on M9 from the same grid script and outline)
+.. list-table:: Supply straps of run ``signoff-12``, read from its final DEF
    :header-rows: 1
 
    * - Net
@@ -130,17 +147,19 @@ Below them the grid has M8 straps, a mesh on M5 to M7 and the kit's rails on M1 
      - First strap, x (um)
      - Span, y (um)
    * - ``VDD``
-     - 17
+     - 18
      - 1.6
      - 10.8
      - 13.680 to 15.280
-     - 1.071 to 132.309
+     - 1.071 to 131.769
    * - ``VSS``
      - 18
      - 1.6
      - 10.8
      - 11.080 to 12.680
-     - 1.071 to 132.309
+     - 1.071 to 131.769
+
+Release 1.0 had 17 ``VDD`` straps on the narrower die, at the same width, pitch and first positions, spanning up to 132.309 um.
 
 Sign-off feeds each net at all of its straps, so the chip's grid must land on every one of them.
 The static drop of the block and that of the chip's grid above the straps add, and the requirement holds their sum to 3% of the supply on each rail.
@@ -158,7 +177,7 @@ The placement estimate below is made at SS (0.63 V) with every input toggling 0.
    * - Static drop at sign-off, VDD and VSS
      - 0.40%, 0.39%
      - 2.60%, 2.61%
-     - ``signoff-10``
+     - ``signoff-12``
    * - Static drop estimate after placement, VDD and VSS
      - 1.77%, 1.84%
      - 1.23%, 1.16%
@@ -178,32 +197,35 @@ The table gives the insertion delay from each clock port to the block's register
 Clock gates and SRAM clock pins are not counted as registers there.
 The port budgets count from the mean, so the last rows give how far the registers on port paths lie from it.
 
-.. list-table:: Clock figures of the ``signoff-10 layout``, after the ECO
+.. list-table:: Clock figures of the ``signoff-12 layout``, after the ECO
    :header-rows: 1
 
    * - Figure
      - SS (ps)
      - FF (ps)
    * - ``core_clk`` insertion delay
-     - 260.5
-     - 149.8
+     - 266.3
+     - 153.5
    * - ``core_clk`` spread
-     - 78.4
-     - 50.0
+     - 55.8
+     - 41.5
    * - ``cfg_clk`` insertion delay
-     - 259.4
-     - 151.1
+     - 285.6
+     - 166.5
    * - ``cfg_clk`` spread
-     - 4.1
-     - 4.2
-   * - ``core_clk`` port registers (4,065), largest offset from the mean
-     - 56.6
-     - 29.1
-   * - ``cfg_clk`` port registers (267), largest offset from the mean
-     - -2.4
-     - -2.1
+     - 5.5
+     - 4.7
+   * - ``core_clk`` port registers (2,209), largest offset from the mean
+     - 32.8
+     - 23.6
+   * - ``cfg_clk`` port registers (113), largest offset from the mean
+     - -3.1
+     - -2.6
 
-The stage report counts every register within six cells of a port (``flow/clocks.tcl``); sign-off's ``clocks`` check counts 480 ``core_clk`` and 90 ``cfg_clk`` port registers and found them within 12.0 ps and 2.1 ps of the mean at SS (run ``signoff-10``, limits 62.5 ps and 125 ps), with a clock skew of 78.3 ps and a clock-pin slew of 37.0 ps at TT.
+The 40 spare flops are on the trees and counted among the registers (36 on ``core_clk`` and 4 on ``cfg_clk``).
+The two trees are balanced after placement by root buffers of about 24 ps, which left ``core_clk`` 9.6 ps late at SS there; after routing and repair ``cfg_clk`` arrives 19.3 ps later than ``core_clk`` at SS.
+Sign-off times every path between the domains with that difference.
+The stage report counts every register within six cells of a port (``flow/clocks.tcl``); sign-off's ``clocks`` check counts 480 ``core_clk`` and 90 ``cfg_clk`` port registers and found them within 13.2 ps and 2.6 ps of the mean at SS (run ``signoff-12``, limits 62.5 ps and 125 ps), with a clock skew of 56.8 ps and a clock-pin slew of 44.1 ps at TT.
 
 Reset and the first access
 --------------------------
@@ -273,20 +295,29 @@ Minimum delays are 0 ps on every port, so the hold checks assume that data launc
 Data and valid inputs go straight into registers at the pins, and every data, valid and ready output comes from a register.
 A ready input drives the load enables of its output register and skid buffer in the cycle it is seen.
 
-.. list-table:: Timing of the ``signoff-10 layout`` after the ECO, flow stage report with 5% OCV
+.. list-table:: Timing of the ``signoff-12 layout`` after the ECO, flow stage report with 5% OCV
    :header-rows: 1
 
    * - Mode
      - Setup, worst slack at SS
      - Hold, worst slack at SS and FF
    * - ``func``
-     - +18.8 ps
-     - +16.4 ps, +3.6 ps
+     - +41.2 ps
+     - +22.8 ps, +11.0 ps
    * - ``shift``
-     - +924.7 ps
-     - +16.4 ps, +3.6 ps
+     - +918.2 ps
+     - +22.8 ps, +11.0 ps
 
-Sign-off's ``slack`` check on the same layout (run ``signoff-10``) gave setup +30.8 ps (func, SS), +307.5 ps (TT) and +386.6 ps (FF), and hold +17.0 ps (SS), +9.6 ps (TT) and +4.3 ps (FF) in both modes.
+Sign-off's ``slack`` check on the same layout (run ``signoff-12``) gave setup +50.7 ps (func, SS), +333.9 ps (TT) and +403.1 ps (FF), and hold +21.6 ps (SS), +15.1 ps (TT) and +10.4 ps (FF) in both modes.
+
+Hold margin
+~~~~~~~~~~~
+
+The chip will time the block flat, and on this kit hold inside a block has been found 4 to 6 ps worse in flat timing than in the block alone.
+The block therefore keeps a hold margin of 6 ps at every corner and in both modes, which sign-off checks as a goal (``hold_slack_ns`` at least 0.006 ns, run ``signoff-12``: 0.0104 ns).
+Inside the block the margin is real slack, so the chip's flat timing may use up to 6 ps of it before a hold path misses.
+The margin does not cover the ports: their hold checks assume 0 ps minimum delays counted from the mean clock arrival, as the port budgets say, and the chip must meet them by its own timing.
+The flow repairs hold to 12 ps before routing and pads every end under 11 ps in the ECO on the extracted layout (specification, Timing budget).
 
 Scan
 ----
@@ -296,7 +327,7 @@ In shift mode both clock ports carry one 100 MHz tester clock and ``scan_en`` is
 In functional mode ``scan_en`` must be held at 0, as the constraints assume.
 Chains never mix clock domains, and each scan output is driven by a buffer at the chain's end.
 
-.. list-table:: Scan chains of run ``signoff-10``
+.. list-table:: Scan chains of run ``signoff-12``
    :header-rows: 1
 
    * - Chain
@@ -320,10 +351,10 @@ Chains never mix clock domains, and each scan output is driven by a buffer at th
      - ``scan_in[3]``, ``scan_out[3]``
      - 371
 
-The lengths are those that the project's scan check traced through the final netlist of ``signoff-10`` against the stitching list of global placement, and ``make flow-check`` found every scan flop on a chain: 9,887 scan flops on the four chains.
-Left off the chains are the two synchronizer first stages (``u_sync_core.stage1`` and ``u_sync_cfg.stage1``), which sample ``rst_n`` unclocked, the 14 clock gates and the nine SRAM macros, which have neither scan nor a built-in self-test.
+The lengths are those that the project's scan check traced through the final netlist of ``signoff-12`` against the stitching list of global placement, and ``make flow-check CHECK_STAGE=final`` followed every chain of the final layout through the buffers and inverter pairs that repair put on its links: 9,887 scan flops on the four chains.
+Left off the chains are the two synchronizer first stages (``u_sync_core.stage1`` and ``u_sync_cfg.stage1``), which sample ``rst_n`` unclocked, the 14 clock gates, the nine SRAM macros, which have neither scan nor a built-in self-test, and the 40 spare flops (see Spare cells).
 Only shift is constrained. No capture or at-speed mode is timed, and the project writes no test patterns.
-The project's scan flush simulation shifted a pattern through all four chains of the final netlist in ``signoff-10`` (``make own-checks``) and passed.
+The project's scan flush simulation shifted a pattern through all four chains of the final netlist in ``signoff-12`` (``make own-checks``) and passed.
 
 Power
 -----
@@ -335,14 +366,108 @@ Power
      - Value
      - Run
    * - Power of one instance on the testbench workload, typical corner
-     - 45.74 mW, of which 33.37 mW is in the SRAM macros (their Liberty power with the stated macro power added)
+     - 45.72 mW, of which 33.37 mW is in the SRAM macros (their Liberty power with the stated macro power added)
+     - ``signoff-12``
+   * - Same, Release 1.0
+     - 45.74 mW, of which 33.37 mW in the SRAM macros
      - ``signoff-10``
-   * - Same, previous freeze with eight lanes
-     - 45.6 mW
-     - ``signoff-4``
 
 The workload is the testbench's sustained run on a high-rate 8K slice.
 The figure rests on the typical-only SRAM models and on the Liberty power of the cells, so it is an estimate.
+
+Spare cells
+-----------
+
+Ten islands of spare cells stand beside the units that a late change is most likely to touch, so that a change after tape-out can be made in metal alone.
+Each holds 79 cells: 4 ``SDFHx1`` scan flops, 16 ``XOR2x2``, 10 ``NAND2x1``, 10 ``NOR2x1``, 4 ``AOI21x1``, 4 ``OAI21x1``, 4 ``AO22x1``, 12 ``INVx2``, 4 ``BUFx2``, 2 ``BUFx4`` and 9 ``TIELOx1`` (8.82 um2).
+That is enough for a status flag with its set and clear logic and read-mux bit, up to four of them, or for a registered 16-bit compare (specification, Spare cells).
+The positions below are the extent of each island's cells in run ``signoff-12``.
+
+.. list-table:: Spare-cell islands of run ``signoff-12``
+   :header-rows: 1
+
+   * - Island
+     - Beside
+     - x (um)
+     - y (um)
+     - Flops on
+     - Flavour
+   * - ``engine_loop``
+     - range and offset loop
+     - 86.99 to 96.88
+     - 113.94 to 116.37
+     - ``core_clk``
+     - SLVT
+   * - ``engine_contexts``
+     - context table
+     - 35.48 to 45.41
+     - 81.27 to 83.97
+     - ``core_clk``
+     - LVT
+   * - ``debin_lanes_0``
+     - debinarizer lanes, west half
+     - 151.36 to 160.76
+     - 101.52 to 103.41
+     - ``core_clk``
+     - SLVT
+   * - ``debin_lanes_1``
+     - debinarizer lanes, east half
+     - 162.76 to 172.04
+     - 101.79 to 103.68
+     - ``core_clk``
+     - SLVT
+   * - ``syntax_packer``
+     - syntax packer
+     - 137.21 to 146.77
+     - 102.87 to 104.76
+     - ``core_clk``
+     - LVT
+   * - ``coef_packer_0``
+     - coefficient packer, west half
+     - 137.65 to 146.72
+     - 124.20 to 126.09
+     - ``core_clk``
+     - LVT
+   * - ``coef_packer_1``
+     - coefficient packer, east half
+     - 170.53 to 179.60
+     - 122.85 to 125.01
+     - ``core_clk``
+     - LVT
+   * - ``register_port``
+     - AXI4-Lite port and register file
+     - 68.31 to 77.27
+     - 16.74 to 18.90
+     - ``cfg_clk``
+     - LVT
+   * - ``fifo_control``
+     - bin FIFO control and bank muxes
+     - 144.61 to 153.52
+     - 58.86 to 60.75
+     - ``core_clk``
+     - LVT
+   * - ``aligner``
+     - aligner input registers
+     - 15.07 to 24.19
+     - 119.61 to 121.77
+     - ``core_clk``
+     - LVT
+
+Spares are named ``spare_<island>_<cell>_<n>`` (for example ``spare_register_port_aoi21x1_2``), and the tie cells ``spare_<island>_tie_<n>`` drive the nets ``spare_<island>_low_<n>``.
+Every input is tied low and every output is open.
+Gates and tie cells are ``dont_touch``.
+The flops are clocked, ungated, from the tree of the unit's clock, and their scan input and enable are tied low, so they are on no chain.
+
+A metal-only change takes spares in these steps, on the routed database and with the new RTL's synthesis beside it:
+
+#. Pick cells from the island nearest the changed logic, and check that the island has what the change needs.
+#. Clear ``dont_touch`` on the chosen gates, disconnect their inputs from the tie net, connect them to the change's nets, and connect their outputs. A spare flop keeps its clock; its ``D`` and ``QN`` are wired like a gate's.
+#. Remove the wires of every net whose pins changed (``odb::dbWire_destroy``), then run ``global_route -start_incremental``, ``global_route -end_incremental`` and ``detailed_route``, as ``flow/eco.tcl`` does for its timing repair. Nothing is placed or moved.
+#. Run the sign-off again with the new RTL and its synthesis. A register built from a spare flop carries the spare's name, not the RTL's, and how the checks that pair registers by name treat it has not been tried.
+
+A spare flop that a change takes stays off the scan chains unless the change also links it in, which metal allows because its scan pins are only tied.
+The mask set for such a change is M1 upward; the base layers, cell flavours and placement stay as they are.
+No metal-only change has been made on this layout.
 
 Views and estimates
 -------------------
@@ -378,15 +503,17 @@ The following figures and views are estimates:
 
 * The SRAM Liberty models have one typical corner (0.7 V, 25 C). The block's timing at SS and FF uses them with a 10% derate in place of the 5% OCV, so every path through a macro, and the block's own Liberty views, rest on that model.
 * Power, and the IR drop that follows from it, use the same typical SRAM models with the stated macro power added.
-* The ``freeze-1`` and ``signoff-10 layout`` figures come from the flow's own stage reports, not from a sign-off run.
+* The ``freeze-1`` and ``signoff-12 layout`` figures come from the flow's own stage reports, not from a sign-off run.
 
 Open items
 ----------
 
-* ``signoff/pending`` is empty. The RTL check, which gave no verdict in ``signoff-7`` to ``signoff-9``, proves every point since the RTL changes after the freeze (``runs/rtl_check_points.rst``).
+* ``signoff/pending`` is empty.
 * Three mutants survive sign-off's mutant check (104, 107, 110); ``doc/verification.rst`` gives what is known of each.
 * The context table holds 186 entries, of which the parsed syntax uses 154. The other 32 are loaded at initialization and never read, and whether to parse their elements or shrink the table is still open (specification, Open questions).
 * Tiles, wavefronts and PCM are not parsed, so the host must not start such a substream.
 * The plan's path from the FIFO packer around the banks to the debinarizer is not built. The rate budget puts its gain at about 0.01 bins a cycle.
 * Release 1.0 was made from 8688756: ``make signoff`` and the release run both gave ``SIGNOFF PASS`` (``runs/release_1_0.rst``).
-* The chip's halo and north routing channel have not been derived, and the 50 ps between the clock ports is for the chip to meet and check.
+* The north channel and the halo are derived by counting tracks only (see Placement and keep-out); no chip-level route was tried, and the east and west halo is a choice. The 50 ps between the clock ports is for the chip to meet and check.
+* The hold margin of 6 ps rests on the difference between flat and block timing seen on this kit, not on a flat timing run with the chip.
+* No metal-only change has been tried on the spare cells.

@@ -427,7 +427,7 @@ The top-level bench sees the residual decoded in the predicted scan.
      - Killed by ``cabac_engine_tb``, which sign-off's mutant check does not run. The register-wait check fails on ``ctb16``, ``ctb16_replay``, ``ctb32_replay``, ``dependent``, ``features`` and ``workload`` (1 to 48 waits) and passes on the RTL. The line-buffer output is valid only in the cycle after its read, so the extra wait takes the above row's flags from an invalid word. The top-level bench does not drive ``rec_ready``, and the FIFO seldom lowers it in the cycle after a CTU start.
 
 The RTL changes after the freeze (specification, "RTL changes after the freeze") changed the draw.
-The mutant check of the whole run ``signoff-10`` at 24274e7, with the same bench, left 104, 107 and 110, with 100% of all mutants and 85% of control mutants killed; run ``function-p5`` (``--only lock,design,bench,coverage,mutants,gatesim`` on the same RTL) left the same three.
+The mutant check of the whole run ``signoff-10`` at 24274e7, with the same bench, left 104, 107 and 110, with 100% of all mutants and 85% of control mutants killed, and so did that of ``signoff-12`` on the layout of Release 1.1; run ``function-p5`` (``--only lock,design,bench,coverage,mutants,gatesim`` on the same RTL) left the same three.
 
 .. list-table::
    :header-rows: 1

@@ -39,3 +39,10 @@ signoff-10,signoff_pass.rst,996e1b1,final,0.031,0.000,0.004,0,0,,65955,10.9
 release-10-signoff,release_1_0.rst,996e1b1,final,0.031,0.000,0.004,0,0,,65955,10.9
 release-10,release_1_0.rst,996e1b1,final,0.031,0.000,0.004,0,0,,65955,10.9
 ci-rehearsal-10,release_1_0.rst,996e1b1,global_place,,,,,,,,
+signoff-11,release_1_1.rst,996e1b1,final,0.051,0.000,0.009,0,0,9512.3,69670,17.8
+hold-eco-9,release_1_1.rst,996e1b1,final,0.034,0.000,0.006,0,,9357.2,68041,16.9
+hold-1.0-settings,release_1_1.rst,996e1b1,final,,,,0,,9253.5,67106,17.4
+rtl-probe-6,release_1_1.rst,996e1b1,final,,,,,,9357.2,68041,16.9
+rtl-probe-7,release_1_1.rst,996e1b1,final,,,,,,9449.6,69140,16.6
+rtl-probe-8,release_1_1.rst,996e1b1,final,,,,,,9514.9,69739,17.8
+signoff-12,release_1_1.rst,996e1b1,final,0.051,0.000,0.010,0,0,9514.9,69739,17.8

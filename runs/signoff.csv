@@ -5,16 +5,17 @@ cabac_dec,bench_replay_cycles,3
 cabac_dec,bench_replays,90
 cabac_dec,bench_stall_cycles,801
 cabac_dec,bench_workload_cycles,43444
-cabac_dec,cell_area_um2,9180.95
-cabac_dec,core_area_um2,25764.3
-cabac_dec,die_area_um2,26476.5
+cabac_dec,cell_area_um2,9514.89
+cabac_dec,core_area_um2,25757
+cabac_dec,die_area_um2,26469.7
+cabac_dec,die_ratio_offset_um,0
 cabac_dec,excepted_endpoints,8
 cabac_dec,exceptions,6
-cabac_dec,hold_slack_ns,0.004343
+cabac_dec,hold_slack_ns,0.010423
 cabac_dec,max_delays_ns,1.25
 cabac_dec,period_ns,1.25
-cabac_dec,power_mw,45.7361
-cabac_dec,setup_slack_ns,0.030846
+cabac_dec,power_mw,45.7205
+cabac_dec,setup_slack_ns,0.050718
 cabac_dec,synth_cells,54075
 cabac_dec,timed_endpoints,41630
-cabac_dec,wire_length_um,479862
+cabac_dec,wire_length_um,486922
