@@ -780,7 +780,8 @@ RTL freeze
 
 The RTL is frozen at commit 48b1abc.
 Its synthesis at that commit sized the outline at 52% utilization and 1.5 to 1: the core is 196.344 um by 131.220 um and the die 198.504 um by 133.380 um (26,476.5 um2).
-``make outline`` derives these from the synthesis and writes them to ``flow/outline.tcl``, which every later floorplan reads.
+``make outline`` derived these from the synthesis and wrote them to ``flow/outline.tcl``.
+Release 1.1 derives the outline again from the same RTL with the ratio on the die (see Floorplan).
 A later change of the RTL needs a reason from a requirement, a report, a review finding or a failing test, and a change of the architecture goes through the same review as the plan.
 
 The first freeze was at commit 191e9e8 with eight lanes (core 198.18 um by 132.30 um, die 26,937.7 um2).
