@@ -78,7 +78,7 @@ A marker is compared with the scan of the true mode (the partition of its TU for
 The intra unit keeps the scan of each partition's mode beside the mode, and the chroma scan is kept when ``intra_chroma_pred_mode`` ends, so the check only selects a scan.
 
 The parser often runs several words behind the engine in intra CUs, because it takes one syntax record a cycle.
-We therefore check a marker as soon as it is held, in the window or the input queue, instead of when the parser reaches it.
+The debinarizer therefore checks a marker as soon as it is held, in the window or the input queue, instead of when the parser reaches it.
 The oldest marker at or after the parser's position is checked when the intra unit is idle and no record between the parser and the marker can still change what the check reads.
 Those records are the CTU and CU starts, ``cu_skip_flag``, ``pred_mode_flag``, ``part_mode``, ``prev_intra_luma_pred_flag``, ``mpm_idx`` and ``rem_intra_luma_pred_mode``, and for a chroma marker also ``intra_chroma_pred_mode``.
 A TU start may lie between, and the last one before the marker gives the partition.

@@ -18,7 +18,7 @@ The offset after k bins is the selected difference, or the previous offset with 
 A terminate bin compares the offset with ``range - 2``.
 
 The sequencer (``cabac_engine_step``) is one combinational step from the registered state.
-We hold three copies of it:
+Three copies of it are held:
 
 .. list-table::
    :header-rows: 1

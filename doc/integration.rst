@@ -11,7 +11,7 @@ This page describes Release 1.1, the RTL of Release 1.0 (commit 996e1b1) laid ou
 Run ``signoff-12``, the whole sign-off of that layout, gave ``SIGNOFF PASS`` (``runs/release_1_1.rst``). The open items are listed at the end of this page.
 Every figure below names the run that gave it.
 Figures named ``signoff-12 layout`` come from the flow's own stage reports on the final layout of that run, not from the sign-off command.
-Figures of ``freeze-1`` come from the first layout of the freeze at 48b1abc and are marked where they are the only figure we have.
+Figures of ``freeze-1`` come from the first layout of the freeze at 48b1abc and are marked where no later run gives the figure.
 
 Outline
 -------
@@ -58,7 +58,7 @@ The block's pins lie on the kit's M5 tracks (0.012 um plus a multiple of 0.048 u
 
 The LEF abstract obstructs M1 to M9 over the whole die except a 1.08 um strip along the west and east edges, with openings only at the pins.
 Chip signals must therefore not cross the block on any routing layer up to M9, and the Pad layer above it is left open.
-We checked this by writing the abstract the way the views step does, from the final DEF of ``freeze-1``, outside the flow.
+This was checked by writing the abstract the way the views step does, from the final DEF of ``freeze-1``, outside the flow.
 The views of ``signoff-12`` were built by ``make views`` and passed their checks, among them the LEF's pins against the pin plan and the layout and its obstruction of M1 to M7 (``runs/release_1_1.rst``).
 
 Apart from the pins, the block's cells, taps and supply shapes stay more than 1 um inside the die edge.
@@ -77,7 +77,7 @@ The south edge has 106 AXI pins at 0.72 um pitch and 12 other pins, so a full fa
 The east and west edges have no pins and need no channel.
 
 For the chip's cells, the block's abstract obstructs every routing layer up to M9 over the whole die, except a 1.08 um strip at the west and east edges, so a chip cell next to the block can reach its pins only from its own side.
-We therefore recommend a placement halo of 12.5 um on the north edge (the channel), 3.3 um on the south edge, and one row height (0.27 um) on the east and west edges so that the chip's rows end clear of the block's edge.
+The recommended placement halo is therefore of 12.5 um on the north edge (the channel), 3.3 um on the south edge, and one row height (0.27 um) on the east and west edges so that the chip's rows end clear of the block's edge.
 The east and west figure is a choice, not derived from the kit's rules, which were not checked across the block's edge.
 
 Pins

@@ -161,7 +161,7 @@ Results
 Both verifiers run on two threads, and ``make model`` takes about 15 s with the C compilation.
 The pipeline model had 99,584 states before the ghost numbers became relative, although it now holds a larger debinarizer.
 The ghost flag behind the cover of a request made in the cycle of its bank write adds about a thousand states.
-We also ran larger sizes once by hand on four threads, with no error.
+Larger sizes were also run once outside ``make model``, on four threads, with no error.
 
 .. list-table::
    :header-rows: 1
@@ -304,10 +304,10 @@ The state counts are those of one run and vary a little between runs, because tw
      - a word closes in an empty FIFO and is requested in the same cycle, so the read issues while the word is still in its buffer
      - the available count covers only the words closed before the current cycle, and the request is registered
 
-What we had to decide
----------------------
+Decisions the plan left open
+----------------------------
 
-The plan did not say these, so we decided them, and the models hold the design to them.
+The plan did not say these, so they were decided here, and the models hold the design to them.
 
 * The packer closes a word right after a marker, so the debinarizer can keep its held words up to the marker's word and drop every later one, and no record on the decoded path is lost.
 * The kept count is registered with ``spec_replay``. It counts the held words up to the marker's word as they stand after the compare edge, so it is one less when the window shifts in the compare cycle.
@@ -320,7 +320,7 @@ The plan did not say these, so we decided them, and the models hold the design t
 * The debinarizer's request logic looks at ``spec_replay`` only, so a request can still be made in the compare cycle. The FIFO never issues it, because it sees ``spec_replay`` in the next cycle.
 * The debinarizer owes at most three words, counted over its queue and its reads owed, and it requests a word only when the FIFO has more words than the request pending. Even one read at a time gives a word every 3 cycles, above the word in about 7 cycles that 1.1 bins a cycle needs.
 
-In the models themselves we let messages take any time, let the packer write a partial word at any time while the engine runs, and let it fill every free buffer in a cycle. Each of these allows more than the design does.
+The models themselves let messages take any time, let the packer write a partial word at any time while the engine runs, and let it fill every free buffer in a cycle. Each of these allows more than the design does.
 
 What the models leave out
 -------------------------

@@ -34,7 +34,7 @@ A read accepted one edge after the write sees the new value.
 The low two address bits are ignored, so an unaligned address reaches the word that contains it.
 
 The three ready outputs are registers that idle high, ANDed with the synchronized reset.
-We need the gate because the interface takes the first access at the third ``cfg_clk`` edge after ``rst_n`` rises.
+The gate is needed because the interface takes the first access at the third ``cfg_clk`` edge after ``rst_n`` rises.
 The synchronizer releases the reset at the second edge, and a ready register that is cleared by the reset could only rise at the third.
 The gate adds one cell after two registers, well inside the 1.1 ns output budget.
 

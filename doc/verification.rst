@@ -315,7 +315,7 @@ Mutants
 -------
 
 The mutant check of sign-off's whole runs at the freeze (``signoff-7`` at 9c1b956 and ``signoff-8`` at c28c7b3, both with the twelve runs of the top-level bench) left three survivors: 103, 104 and 107.
-We made each one by hand on a copy of the RTL under ``build/`` and ran the twelve runs and the engine's unit bench on that copy.
+Each one was made as a copy of the RTL under ``build/``, outside the mutant check, and the twelve runs and the engine's unit bench ran on that copy.
 The case ``intra_chroma``, added to the ``intra`` run afterwards, kills 103 in the top-level bench.
 Sign-off's function checks on that bench (run ``function-103``, ``--only lock,design,bench,coverage,mutants``) then left only 104 and 107, with 100% of all mutants and 90% of control mutants killed (85% before), 98.86% of lines and 98.04% of branches covered.
 
@@ -367,7 +367,7 @@ It holds 36 Cb and 34 Cr residuals after ``cu_qp_delta_abs`` 0, 35 Cb and 74 Cr 
 In 27, 27, 27, 62 and 19 of them the inverted test changes the scan or the replay count, and the generator stops if one of these falls below 20 (10 for luma).
 The ``intra`` run decodes it after ``intra``, and the engine bench runs it with every other case.
 
-For the table below we inverted the test only in ``u_step_0`` of a copy of the RTL, on the ways named, chosen by the step's phase and the residual's component.
+For the table below the test was inverted only in ``u_step_0`` of a copy of the RTL, on the ways named, chosen by the step's phase and the residual's component.
 Each copy ran the engine bench on all twelve cases and the twelve top-level runs, and the RTL passes all of them.
 Once a residual is decoded in the wrong scan the rest of the decode goes astray, so the error counts of the ``intra`` run with ``+max_errors=1000000`` say little beyond the first error.
 
@@ -437,7 +437,7 @@ The mutant check of the whole run ``signoff-10`` at 24274e7, with the same bench
      - Answer
    * - 110, ``cabac_debin.sv``, SAO merge flag
      - the case match of ``ACT_RECORD`` stuck at 1 in the logic of ``sao_merged``, so that cycles without a record action (``ACT_NONE``, ``ACT_BATCH``) take the record branch for that register
-     - Stays; no test has observed it. We made it by hand on a copy of the RTL under ``build/`` (the record branch's two writes of ``sao_merged``, the set at a SAO merge flag of 1 and the clear at a CTU record, also in cycles without a record action): the 28 unit runs and the workload run pass on that copy, and sign-off's mutant check runs the twelve top-level runs. By reading, the set in a cycle before the flag's record is taken is repeated when it is taken, and nothing reads ``sao_merged`` in between; the clear at a waiting CTU record comes after the previous CTU's SAO word has left. Whether a stale record left at an abort could make it visible was not examined.
+     - Stays; no test has observed it. It was made as a copy of the RTL under ``build/``, outside the mutant check (the record branch's two writes of ``sao_merged``, the set at a SAO merge flag of 1 and the clear at a CTU record, also in cycles without a record action): the 28 unit runs and the workload run pass on that copy, and sign-off's mutant check runs the twelve top-level runs. By reading, the set in a cycle before the flag's record is taken is repeated when it is taken, and nothing reads ``sao_merged`` in between; the clear at a waiting CTU record comes after the previous CTU's SAO word has left. Whether a stale record left at an abort could make it visible was not examined.
 
 The first draw at RTL 191e9e8 (run ``signoff-mutants``) left nine survivors. Three of them (an initValue bit, a checkpoint payload bit and a chroma cbf select) are not in this draw, since the RTL and the bench changed.
 

@@ -127,7 +127,7 @@ Each probe below is ``signoff run signoff/cabac_dec.toml --only rtl`` with its o
 
 ABC's SAT solver on the rest of ``rtl-probe-6``, outside the sign-off command, proved one of the two CTU address points at 20,000 conflicts and left the other, so those layouts are not near the limit.
 With logic rebuilding allowed the points came and went with the ECO margin, which moves no logic but changes the netlist that the check reads.
-We keep repair as in Release 1.0 and take the layout that the check decides; a later layout of this RTL may need the same probe.
+Repair stays as in Release 1.0, and the release takes the layout that the check decides; a later layout of this RTL may need the same probe.
 
 Scan check at the final stage
 -----------------------------

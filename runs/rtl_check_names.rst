@@ -24,7 +24,7 @@ It took 39 minutes.
 The check's counterexamples (its ``abc.cases``, 264 of them over 148 unnamed inputs of the miter) do not name their inputs, so the cause was found from the two netlists instead.
 
 The synthesis register record lists all 9,719 registers as ``kept`` and 156 bits as ``removed, unused``, none as constant or merged, so no value held from reset was used.
-We then compared the registers that each bit's next state reads, in the netlist of synthesis and in the RTL as the check's reader builds it (the same read script, flattened to gates).
+The registers that each bit's next state reads were then compared, in the netlist of synthesis and in the RTL as the check's reader builds it (the same read script, flattened to gates).
 For the neighbouring bits 41 and 44 the two sets differ only where the reader keeps constant-zero operands of the position sums (``ctb_y[1:0]``, the residual mask).
 Bits 42 and 43 also read ``pu_mvp`` with the index swapped: the netlist's bit 42 reads ``u_debin.pu_mvp[1]`` where the reader's reads ``u_debin.pu_mvp[0]``, and bit 43 the other way round.
 
