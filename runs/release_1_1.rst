@@ -260,3 +260,144 @@ From Release 1.0 to 1.1
 The SLVT share rose from 10.9% to 17.8%. The build with the settings of Release 1.0 on the new outline already had 17.4%, so most of the rise comes with the new layout and 0.4 points with the setup margin; why the new layout takes more SLVT was not examined.
 Power is within 0.02 mW of Release 1.0, and 0.11 mW above the build with the settings of Release 1.0.
 
+
+Release
+-------
+
+Release 1.1 is commit 7d3574a.
+The release clone is a fresh clone of that commit, with ``build/`` linked to an empty folder and the lock beside it, so that ``lock`` compares the locked folders.
+In it, ``make signoff SIGNOFF_ARGS=--record THREADS=14`` (run ``signoff-13``, 63 min 15 s, exit 0) rebuilt every stage from synthesis, views included, and ran the sign-off command, the own checks and the unit benches.
+Then ``signoff run signoff/cabac_dec.toml --release -j 14 --out build/signoff/release`` (run ``release-11``, 42 min 3 s, exit 0) judged the release bars in the same clone.
+The final DEF is byte for byte that of ``signoff-12`` (MD5 8318d036932ef868ed37cc7c459eb024), so the figures of this record and of the README stand for the release.
+``--record`` wrote the same 20 figures to ``runs/signoff.csv``, and the clone had no change to any file after either run (``git status`` empty).
+
+``make signoff`` (``signoff-13``):
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 81 s
+    PASS  structure    7 of 7 items passed, 96 s
+    PASS  placement    4 of 4 items passed, 105 s
+    PASS  design       14 of 14 items passed, 108 s
+    PASS  grid         7 of 7 items passed, 162 s
+    PASS  bench        16 of 16 items passed, 204 s
+    PASS  macros       11 of 11 items passed, 230 s
+    PASS  crossings    3 of 3 items passed, 240 s
+    PASS  equiv        6 of 6 items passed, 252 s
+    PASS  coverage     3 of 3 items passed, 265 s
+    PASS  lvs          7 of 7 items passed, 562 s
+    PASS  electrical   13 of 13 items passed, 606 s
+    PASS  parasitics   3 of 3 items passed, 609 s
+    PASS  slack        36 of 36 items passed, 612 s
+    PASS  corners      11 of 11 items passed, 612 s
+    PASS  gatesim      24 of 24 items passed, 1278 s
+    PASS  drc          3 of 3 items passed, 1388 s
+    PASS  power        4 of 4 items passed, 1390 s
+    PASS  exceptions   3 of 3 items passed, 1608 s
+    PASS  clocks       16 of 16 items passed, 1609 s
+    PASS  constrained  19 of 19 items passed, 1610 s
+    PASS  sdc          21 of 21 items passed, 1612 s
+    PASS  ir           2 of 2 items passed, 1660 s
+    PASS  mutants      2 of 2 items passed, 1683 s
+    PASS  routing      6 of 6 items passed, 1781 s
+    PASS  rtl          6 of 6 items passed, 2630 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cabac_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks passed: the scan flush through 3,172, 3,172, 3,172 and 371 flops (40 spare flops off the chains), the four-state reset on the final netlist and the RTL, and the SLVT share (17.76% within 32%).
+The unit benches gave ``unit: 28 passed, 0 failed``.
+The ``rtl`` check took 2,630 s here, against 1,519 s in ``signoff-12`` on the same netlist; the other checks also ended later on this machine (``lvs`` at 562 s against 285 s).
+
+Release run (``release-11``), every check's line; its report says ``"release": true``:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 66 s
+    PASS  structure    7 of 7 items passed, 84 s
+    PASS  placement    4 of 4 items passed, 85 s
+    PASS  design       14 of 14 items passed, 102 s
+    PASS  bench        16 of 16 items passed, 173 s
+    PASS  equiv        6 of 6 items passed, 192 s
+    PASS  coverage     3 of 3 items passed, 270 s
+    PASS  crossings    3 of 3 items passed, 355 s
+    PASS  grid         7 of 7 items passed, 412 s
+    PASS  electrical   13 of 13 items passed, 446 s
+    PASS  parasitics   3 of 3 items passed, 452 s
+    PASS  slack        36 of 36 items passed, 458 s
+    PASS  corners      11 of 11 items passed, 458 s
+    PASS  lvs          7 of 7 items passed, 495 s
+    PASS  macros       11 of 11 items passed, 944 s
+    PASS  gatesim      24 of 24 items passed, 1003 s
+    PASS  power        4 of 4 items passed, 1094 s
+    PASS  drc          3 of 3 items passed, 1303 s
+    PASS  ir           2 of 2 items passed, 1401 s
+    PASS  exceptions   3 of 3 items passed, 1464 s
+    PASS  constrained  19 of 19 items passed, 1464 s
+    PASS  clocks       16 of 16 items passed, 1464 s
+    PASS  sdc          21 of 21 items passed, 1466 s
+    PASS  mutants      2 of 2 items passed, 1513 s
+    PASS  routing      6 of 6 items passed, 1652 s
+    PASS  rtl          6 of 6 items passed, 2461 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS cabac_dec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Views of the release
+~~~~~~~~~~~~~~~~~~~~
+
+``make views``, part of ``make signoff`` in the release clone, built every view from the final database, and every view check passed:
+
+::
+
+    ok   sdc views within 3 ps
+    ok   liberty views within 2:12 ps
+    ok   north edge holds exactly the 454 data pins in order, west to east
+    ok   572 pins where the layout has them, 572 in the layout (0 differ: )
+    ok   pins: 0 failures
+    ok   bank map: 8 macros in the layout, 0 differences
+
+=================================  ==========
+File (``build/flow/views``)        Size
+=================================  ==========
+``cabac_dec.gds``                  128.0 MB
+``cabac_dec.lef``                  93.8 kB
+``cabac_dec.v``                    11.8 MB
+``cabac_dec_pins.txt``             17.3 kB
+``cabac_dec_func.sdc``             4.9 kB
+``cabac_dec_shift.sdc``            4.1 kB
+``cabac_dec_ss.spef``              82.5 MB
+``cabac_dec_ff.spef``              82.5 MB
+``cabac_dec_ss.lib``               1.45 MB
+``cabac_dec_ff.lib``               1.57 MB
+=================================  ==========
+
+The check of the withdrawn macro passed on the macro list and on every view.
+In the whole build, ``fakeram_256x128`` appears only in the technology stage's input stamp, which hashes every SRAM view of the kit, the withdrawn one included, because that stage reads the kit's list to leave the shape out.
+
+``make view-faults`` in the release clone then saw each view check fail once on a bad copy of its input (279 s, exit 0):
+
+.. code-block:: text
+
+   caught sdc_port_delay: FAIL func ss: u_aligner.words_left[8]$_SDFFE_PP0P_/D has 255.42 ps under the view and 265.73 ps under the source
+   caught liberty_corner: ss     bs        bs_data[0]       hold     -152.62   -103.12   49.50  FAIL
+   caught lef_pin_order: FAIL north edge holds exactly the 454 data pins in order, west to east (position 0 holds bs_data[1], not bs_data[0])
+   caught withdrawn_macro: FAIL build/flow/view_checks/faults/withdrawn.lef: names fakeram_256x128 1 times, first on line 4680
+   caught bank_map: FAIL u_fifo.g_bank[3].u_ram_hi.u_macro: the document gives ('3', '127 to 64', '181.440, 10.800', 'FN'), the layout ('3', '127 to 64', '181.440, 10.800', 'N')
+
+The scan check at the final stage of the release clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flow-check CHECK_STAGE=final`` passed (``ok   targets: 0 failures``; die ratio 1.5000, four chains of 3,172, 3,172, 3,172 and 371 flops with 0 breaks, 40 spares excluded), and ``make flow-check-faults CHECK_STAGE=final`` caught both bad copies (``caught scan_cut``: 1 break in chain 1, ``caught scan_swap``: 2 breaks in chain 2).

@@ -46,3 +46,5 @@ rtl-probe-6,release_1_1.rst,996e1b1,final,,,,,,9357.2,68041,16.9
 rtl-probe-7,release_1_1.rst,996e1b1,final,,,,,,9449.6,69140,16.6
 rtl-probe-8,release_1_1.rst,996e1b1,final,,,,,,9514.9,69739,17.8
 signoff-12,release_1_1.rst,996e1b1,final,0.051,0.000,0.010,0,0,9514.9,69739,17.8
+signoff-13,release_1_1.rst,996e1b1,final,0.051,0.000,0.010,0,0,9514.9,69739,17.8
+release-11,release_1_1.rst,996e1b1,final,0.051,0.000,0.010,0,0,9514.9,69739,17.8
