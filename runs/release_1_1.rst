@@ -401,3 +401,10 @@ The scan check at the final stage of the release clone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make flow-check CHECK_STAGE=final`` passed (``ok   targets: 0 failures``; die ratio 1.5000, four chains of 3,172, 3,172, 3,172 and 371 flops with 0 breaks, 40 spares excluded), and ``make flow-check-faults CHECK_STAGE=final`` caught both bad copies (``caught scan_cut``: 1 break in chain 1, ``caught scan_swap``: 2 breaks in chain 2).
+
+CI rehearsal
+~~~~~~~~~~~~
+
+``.ci/run`` in a fresh clone at acf9b8d (the release record) with an empty HOME and ``CI_THREADS=14``, nothing else running: ``ci: 7 passed, 0 failed`` in 16 min 0 s, exit 0.
+The steps: model self-test 2 s, technology set-up 0 s, flow to global placement 71 s, target check 18 s, equivalence 451 s, early sign-off 339 s, and the function step (``lock``, ``design``, ``bench``, ``coverage``, ``mutants``) 951 s, with bin rate 1.12, FIFO read 3 cycles, replay 3 cycles and the three mutant survivors 104, 107 and 110.
+The CI clone has no lock beside it, so ``lock`` had nothing to compare there (N/A); the release clone compared it (``PASS  lock  3 of 3``).
